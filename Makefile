@@ -1,0 +1,43 @@
+CONFIG := signoff/nunatak_fw.toml
+BUILD := build
+PYTHON ?= python3
+
+.PHONY: all model bench lint ci ci-function ci-flow early check-floorplan signoff clean
+
+all: place
+
+# FLOW STAGES
+include flow/flow.mk
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C formal
+
+# TESTBENCH
+bench:
+	bash tb/run_bench.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module nunatak_fw $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# CONTINUOUS INTEGRATION
+ci: ci-function ci-flow early check-floorplan
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+
+ci-flow: place
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+
+# SIGN-OFF
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/bench
