@@ -1,0 +1,187 @@
+Design review
+=============
+
+The architecture was reviewed before design work by readers who had no
+part in it and worked from the requirements and the plan alone. Each
+finding below comes with a concrete failing case. Findings DR-1 to DR-8
+come from the first reading, and R2-1 to R2-6 from a second reading of the
+plan after those fixes. Every fix is now part of the Specification or the
+Interface note. A finding is closed when the test or run named beside it
+passes.
+
+A finding is high when it gives a wrong verdict, lost state or a sign-off
+failure in normal use, and medium when it needs a rare event or has a
+software workaround.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - A closure stage between the bank results and S5 moves the
+       write-back to E8, where the key accepted at E6 reads the same
+       single-port macros, and one access is lost. At E9 three younger keys
+       would face a two-entry record, and a flow is inserted twice.
+     - high
+     - The write edge stays odd and the record holds (W - 3) / 2 entries.
+       The reserve stage goes on the merge and meter side, and the merge
+       result gates the insert at W.
+     - Murphi pipeline model at the chosen depth. Bench run ``flows``: a
+       new flow at full rate in both directions, one insert then hits, no
+       duplicate entry.
+     - fixed in the specification; test planned
+   * - DR-2
+     - A drained level registered from the old level drops a charge
+       written on the same edge. At level 1,000, a charge of 64 and a
+       drain of 100 on one edge leave 900 instead of 964, and the meter
+       passes up to three times its rate.
+     - medium
+     - Ticks take effect only in the slot cycle that has no meter write.
+     - Bench run ``meters``: back-to-back frames on one meter, ticks in
+       both slot phases, levels against the reference model.
+     - fixed in the specification; test planned
+   * - DR-3
+     - A rule table is direct-mapped, so two rules whose indices agree
+       cannot both stand in one table. Of 512 random rules offered
+       first-come, about 324 are placed.
+     - medium
+     - No hardware change, since the requirement asks for one hash per
+       table. The specification states the table as 512 words and derives
+       the usable fill, and software reads a word before it commits a rule
+       there.
+     - Bench run ``rules``: two rules with one index in one table, outcome
+       as the Interface note states. Fill derived in the Specification,
+       section Rule tables.
+     - fixed in the specification; test planned
+   * - DR-4
+     - BIST mode set at any phase of clk changes A_BIST_EN within one
+       cycle of sweep reads and write-backs, which the macro forbids. The
+       first March write can be lost and report a false fail, and on exit
+       a key's write-back is ignored.
+     - high
+     - BIST mode is synchronized, traffic, sweep and register access are
+       drained, and a clk-domain register switches A_BIST_EN with A_MEN and
+       A_BIST_MEN at 0 for a cycle on each side. The exit is the reverse.
+     - Bench run ``bist``: entry and exit in mid-traffic. Assertion in the
+       testbench on every macro's pins around each A_BIST_EN change.
+     - fixed in the specification; test planned
+   * - DR-5
+     - A TAP reset during March C- returns to traffic with all-ones words
+       in buckets 0 to 255. They read as valid entries and full buckets,
+       and software is not told.
+     - medium
+     - Every exit from BIST runs the init sweep with ``key_ready`` low and
+       sets the sticky ``TABLES_CLEARED`` bit.
+     - Bench run ``reset_tap``: ``tap_trst_n`` asserted mid-BIST, then
+       traffic. Every table word reads zero and the bit is set.
+     - fixed in the specification; test planned
+   * - DR-6
+     - A register-port connection write or a sweep clear lands between a
+       key's read and its write-back. The key's write, or a younger key
+       that missed the record, overwrites it and deletes a flow or the
+       installed entry.
+     - high
+     - Every writer of a bucket (key, sweep, register access) reads, is
+       patched from the record, writes at W and enters the record.
+     - Both Murphi models include sweep and register accesses. Bench run
+       ``regport``: a register write and a sweep clear against a key in
+       flight on the same bucket.
+     - fixed in the specification; test planned
+   * - DR-7
+     - ``rst_n`` alone between parts 2 and 3 of a staged rule write clears
+       the staging register, and the held part-3 request then commits a
+       rule that is three quarters zero.
+     - medium
+     - A written flag per part, a commit with a flag missing is dropped and
+       flagged, and a sticky core-reset bit.
+     - Bench run ``reset_core``: ``rst_n`` pulsed alone between the third
+       and fourth write of a rule, then traffic and a read-back.
+     - fixed in the specification; test planned
+   * - DR-8
+     - With an SRAM clock offset of 0.5 ns, data changes 0.83 ns after the
+       SRAM edge at the slow corner against a hold of 1.04 to 1.10 ns
+       (slack about -0.3 ns). At the fast corner the buffered offset
+       shrinks to 0.25 ns (slack -0.03 to -0.07 ns).
+     - high
+     - The offset is 1.0 to 1.2 ns at slow and at least 0.45 ns at fast,
+       measured at every SRAM clock pin against its launching registers.
+     - SRAM clock offset script on the routed database. Sign-off hold
+       slack at both corners. Hold-buffer area script.
+     - fixed in the specification; test planned
+   * - R2-1
+     - The verdict for a connection hit was undefined. A reply of a
+       tracked flow that matches no rule took the default action, so with
+       a default of deny the flow was cut, and a deny rule against a live
+       connection had no stated outcome.
+     - high
+     - An explicit deny rule wins, a live connection turns a rule miss
+       into permit, and otherwise the default action applies.
+     - Bench run ``flows``: replies of tracked flows under a default of
+       deny, and a deny rule installed over a live connection.
+     - fixed in the specification; test planned
+   * - R2-2
+     - Neither scan nor BIST tests the SRAMs' functional input nets. Scan
+       cannot observe through the macros, and BIST drives the A_BIST pins,
+       so a stuck address or data net at A_ADDR or A_DIN escapes
+       production test.
+     - medium
+     - A production pattern in the Test description writes address-dependent
+       data and its complement to every table word through the register
+       port, reads all back, and exercises one refresh per connection
+       bank.
+     - Bench run ``table_pattern`` on RTL, repeated on the final netlist.
+     - fixed in the specification; test planned
+   * - R2-3
+     - Polling ``MBIST_STATUS`` aborted the run, because loading any
+       instruction other than ``MBIST_RUN`` cleared BIST mode. The status
+       could not be read before done without stopping the test.
+     - high
+     - BIST mode stays set while ``MBIST_RUN`` or ``MBIST_STATUS`` is the
+       current instruction.
+     - Bench run ``bist``: status polled during the run, run completes and
+       all sixteen flags are read. Final-netlist BIST run.
+     - fixed in the specification; test planned
+   * - R2-4
+     - With the reserve stage, the tracker decides before the merge result
+       is known. For a key that a rule denies while the default is permit
+       and track, the cancelled insert was still in the record, and the
+       next key of the flow hit an entry that was never written.
+     - medium
+     - The registered merge result cancels the insert in the record as well
+       as at the write enable. This applies without the reserve stage too.
+     - Murphi pipeline model. Bench run ``flows``: a denied new flow
+       followed at once by its reply.
+     - fixed in the specification; test planned
+   * - R2-5
+     - The TAP ignored the first two TCK edges after ``tap_trst_n`` was
+       released, because the reset passed a release synchronizer. A tester
+       that leaves Test-Logic-Reset on the first edge lost its place in the
+       state sequence.
+     - medium
+     - The controller and IR are reset directly by ``tap_trst_n``, and TMS
+       is held high at the release, as IEEE 1149.1 requires.
+     - Bench run ``reset_tap``: TMS low on the first TCK edge after the
+       release, then an IDCODE read.
+     - fixed in the specification; test planned
+   * - R2-6
+     - A connection entry read as four 32-bit parts came from four table
+       reads, so a key that refreshed or replaced the entry between them
+       gave a word that mixed two flows.
+     - medium
+     - A read of part 0 captures all 128 bits in a holding register, and
+       parts 1 to 3 come from it.
+     - Bench run ``regport``: entries read while keys refresh and replace
+       them, each read one whole entry.
+     - fixed in the specification; test planned
+
+Two budget notes were recorded without a fault. The capture flip-flop's
+setup on the SRAM read path takes about a third of a nanosecond, which the
+read-path budget in the Specification includes. A grid at the platform's
+default strap density, fed at the edges only, would exceed the IR limit,
+so the grid is planned with at least 7% per rail on Metal5 and TopMetal1.
