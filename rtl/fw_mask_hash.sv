@@ -1,0 +1,116 @@
+// Applies the four field masks and computes every table and bucket index of a key.
+module fw_mask_hash (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                key_loaded,       // E0, one cycle
+  input  logic [119:0]        match_key,        // held from E0 to E2
+  input  logic [3:0][119:0]   mask,
+
+  output logic                lookup_valid,     // E1, one cycle
+  output logic [3:0][8:0]     rule_index,       // held from E1 to E3
+  output logic [3:0][110:0]   rule_key,
+  output logic [103:0]        tuple,
+  output logic                direction,
+  output logic [1:0][8:0]     bucket
+);
+
+  function automatic logic [8:0] rotate_left(input logic [8:0] value, input int amount);
+    return (value << amount) | (value >> (9 - amount));
+  endfunction
+
+  // Fold of the upper 111 masked key bits, rotated differently for each table.
+  function automatic logic [8:0] rule_fold(input logic [110:0] upper, input int table_number);
+    logic [8:0] folded;
+    folded = rotate_left({6'b0, upper[110:108]}, (5 * table_number + 12) % 9);
+    for (int i = 0; i < 12; i++) begin
+      folded ^= rotate_left(upper[9 * i +: 9], (5 * table_number + i) % 9);
+    end
+    return folded;
+  endfunction
+
+  function automatic logic [8:0] tuple_fold(input logic [103:0] value, input int subtable);
+    logic [8:0] folded;
+    folded = rotate_left({4'b0, value[103:99]}, (22 + 4 * subtable + 1) % 9);
+    for (int i = 0; i < 11; i++) begin
+      folded ^= rotate_left(value[9 * i +: 9], (2 * i + 4 * subtable + 1) % 9);
+    end
+    if (subtable == 1) begin
+      folded ^= 9'h0A5;
+    end
+    return folded;
+  endfunction
+
+  // FIELDS
+  logic [31:0]  source_address;
+  logic [31:0]  destination_address;
+  logic [15:0]  source_port;
+  logic [15:0]  destination_port;
+  logic [7:0]   protocol;
+
+  assign source_address = match_key[119:88];
+  assign destination_address = match_key[87:56];
+  assign source_port = match_key[55:40];
+  assign destination_port = match_key[39:24];
+  assign protocol = match_key[23:16];
+
+  // RULE INDICES
+  logic [3:0][8:0]   index_next;
+  logic [3:0][110:0] key_next;
+
+  for (genvar t = 0; t < 4; t++) begin : g_table
+    logic [119:0] masked;
+
+    assign masked = match_key & mask[t];
+    assign index_next[t] = masked[8:0] ^ rule_fold(masked[119:9], t);
+    assign key_next[t] = masked[119:9];
+  end
+
+  // CANONICAL TUPLE
+  logic            swapped;
+  logic [103:0]    tuple_next;
+  logic [1:0][8:0] bucket_next;
+
+  assign swapped = {source_address, source_port} > {destination_address, destination_port};
+
+  always_comb begin
+    if (swapped) begin
+      tuple_next = {destination_address, source_address, destination_port, source_port, protocol};
+    end else begin
+      tuple_next = {source_address, destination_address, source_port, destination_port, protocol};
+    end
+  end
+
+  assign bucket_next[0] = tuple_fold(tuple_next, 0);
+  assign bucket_next[1] = tuple_fold(tuple_next, 1);
+
+  // E1 REGISTERS
+  // Loaded only for an accepted key, so a mask written while the key is in
+  // flight never splits its index from its compared bits.
+  logic index_clk;
+
+  fw_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (key_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    rule_index <= index_next;
+    rule_key <= key_next;
+    tuple <= tuple_next;
+    direction <= swapped;
+    bucket <= bucket_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= key_loaded;
+    end
+  end
+
+endmodule
