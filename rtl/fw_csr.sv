@@ -89,10 +89,10 @@ module fw_csr #(
 
   access_state_t state;
   logic          capture;
+  logic          table_blocked;
   logic          execute;
 
   assign capture = (state == IDLE) && request_sync;
-  assign execute = (state == EXECUTE);
 
   // REQUEST CAPTURE
   // Address and data are taken only once the synchronized request is seen, and
@@ -139,6 +139,11 @@ module fw_csr #(
   assign is_rule = (access_address[15:13] == 3'b001);
   assign is_conn = (access_address[15:13] == 3'b010);
   assign is_table = is_rule || is_conn;
+
+  // Every table-region access, staging and holding-register reads included,
+  // waits unacknowledged while the init sweep or BIST owns the banks.
+  assign table_blocked = is_table && (init_busy || bist_active);
+  assign execute = (state == EXECUTE) && !table_blocked;
 
   logic register_write;
   logic stage_write;
@@ -210,7 +215,9 @@ module fw_csr #(
           end
         end
         EXECUTE: begin
-          if (table_access) begin
+          if (table_blocked) begin
+            state <= EXECUTE;
+          end else if (table_access) begin
             state <= TABLE;
           end else if (request_sync) begin
             state <= ACKNOWLEDGE;

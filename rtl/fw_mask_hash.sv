@@ -30,11 +30,20 @@ module fw_mask_hash (
     return folded;
   endfunction
 
+  // Sub-table 1 folds a Gray-coded copy of each chunk. Rotations alone keep parity, so the
+  // two bucket indices would depend on each other and a d-left pair would collide together.
+  function automatic logic [8:0] tuple_chunk(input logic [8:0] chunk, input int subtable);
+    if (subtable == 1) begin
+      return chunk ^ (chunk >> 1);
+    end
+    return chunk;
+  endfunction
+
   function automatic logic [8:0] tuple_fold(input logic [103:0] value, input int subtable);
     logic [8:0] folded;
-    folded = rotate_left({4'b0, value[103:99]}, (22 + 4 * subtable + 1) % 9);
+    folded = rotate_left(tuple_chunk({4'b0, value[103:99]}, subtable), (22 + 4 * subtable + 1) % 9);
     for (int i = 0; i < 11; i++) begin
-      folded ^= rotate_left(value[9 * i +: 9], (2 * i + 4 * subtable + 1) % 9);
+      folded ^= rotate_left(tuple_chunk(value[9 * i +: 9], subtable), (2 * i + 4 * subtable + 1) % 9);
     end
     if (subtable == 1) begin
       folded ^= 9'h0A5;
