@@ -22,28 +22,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "tap_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "nunatak_fw_tb",
-    "files": ["tb/nunatak_fw_tb.sv"],
+    "files": [
+      "tb/nunatak_fw_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/reset_core.hex",
+      "tests/cases/reset_reg_tap.hex",
+      "tests/cases/rule_load.hex",
+      "tests/cases/flow.hex",
+      "tests/cases/ageing.hex",
+      "tests/cases/meter.hex",
+      "tests/cases/tap_bist.hex",
+      "tests/cases/bist_trst.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg_tap",
+      "+test=rule_load",
+      "+test=flow",
+      "+test=ageing",
+      "+test=meter",
+      "+test=tap_bist",
+      "+test=bist_trst"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nunatak_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cell_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

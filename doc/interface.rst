@@ -385,17 +385,19 @@ ways each. A tuple ``v`` maps to bucket ``H_s(v)`` in each sub-table:
    H_s(v)  = XOR over i = 0..11 of rotl9(e_i, (2*i + 4*s + 1) mod 9),
              then XOR 9'h0A5 when s = 1
    e_i     = d_i                   for s = 0
-   e_i     = d_i ^ (d_i >> 1)      for s = 1
+   e_i     = r_i ^ (r_i >> 1)      for s = 1
+   r_i     = d_i with its nine bits in reverse order
    d_i     = v[9*i+8 : 9*i]        for i = 0..10
    d_11    = {4'b0, v[103:99]}
 
-Sub-table 1 folds Gray-coded chunks. A fold of rotated chunks alone keeps
-the parity of the tuple, and with rotation amounts that differ by a
-constant ``H_1`` would be a fixed function of ``H_0``, so flows that share
-a bucket in one sub-table would always share one in the other. With the
-Gray code the two indices are independent linear functions (together of
-rank 18), and two tuples that collide in sub-table 0 collide in sub-table
-1 with probability 1/512.
+Sub-table 1 folds each chunk bit-reversed and Gray-coded. A fold of
+rotated chunks alone keeps the parity of the tuple and treats every chunk
+alike, so ``H_1`` would depend on ``H_0`` and flows that share a bucket in
+one sub-table would share one in the other. With this fold the two indices
+are independent linear functions over the whole tuple, over the two ports
+and over either address (rank 18 in each case), and over the 16 bits of
+one port they reach rank 16. Two flows between one pair of hosts that
+differ only in the source port therefore never share both buckets.
 
 Sub-table s, way w is held in connection bank ``2*s + w``, at SRAM address
 equal to the bucket.
@@ -423,7 +425,7 @@ With every mask at its reset value (all ones), the key
    * - Direction
      - 1
    * - ``H_0``, ``H_1``
-     - ``9'h1EF``, ``9'h124``
+     - ``9'h1EF``, ``9'h1C2``
 
 The reply (10.0.0.2 port 80 to 192.168.0.1 port 8080) has the same tuple
 and buckets, with direction 0.

@@ -30,11 +30,16 @@ module fw_mask_hash (
     return folded;
   endfunction
 
-  // Sub-table 1 folds a Gray-coded copy of each chunk. Rotations alone keep parity, so the
-  // two bucket indices would depend on each other and a d-left pair would collide together.
+  // Sub-table 1 folds each chunk bit-reversed and Gray-coded. Rotations alone keep parity
+  // and treat every chunk alike, so the two bucket indices would depend on each other and
+  // flows of one host pair would share both buckets.
   function automatic logic [8:0] tuple_chunk(input logic [8:0] chunk, input int subtable);
+    logic [8:0] reversed;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      reversed[bit_index] = chunk[8 - bit_index];
+    end
     if (subtable == 1) begin
-      return chunk ^ (chunk >> 1);
+      return reversed ^ (reversed >> 1);
     end
     return chunk;
   endfunction
