@@ -20,7 +20,7 @@ Parameters
      - Default
      - Meaning
    * - ``METERS``
-     - 32
+     - 42
      - Number of meters, 16 to 48. A meter index at or above ``METERS``
        means no meter.
    * - ``IDCODE``

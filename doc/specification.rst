@@ -27,7 +27,7 @@ Interface note. This note covers how the block is built.
    * - Connections
      - 2 sub-tables of 512 buckets of 2 ways, 2,048 entries
    * - Meters
-     - ``METERS`` = 32 (16 to 48, set by trial synthesis)
+     - ``METERS`` = 42 (16 to 48, set by trial synthesis)
    * - SRAMs
      - 16 single-port 512x64, two per bank
 
@@ -104,7 +104,12 @@ Units
 
 ``METERS`` moves only the meter's flip-flops and select logic. Trial
 synthesis sets it to come nearest 31,000 cells, and throughput and latency
-do not depend on it.
+do not depend on it. We count the standard cells of the synthesized
+netlist without the buffers that ABC inserts (the flow removes them before
+placement) and without the macros. The flow's synthesis gave 23,329 cells
+at 16 meters and 32,631 at 48, about 291 cells a meter, so 42 meters come
+nearest at about 30,900. The first synthesis, at the planned 32 meters,
+gave 35,985 cells with those buffers and 28,086 without.
 
 Pipeline
 --------

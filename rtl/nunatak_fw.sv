@@ -1,6 +1,6 @@
 // Stateful firewall lookup block, top level.
 module nunatak_fw #(
-  parameter int          METERS = 32,
+  parameter int          METERS = 42,
   parameter logic [31:0] IDCODE = 32'h14E4_6001
 ) (
   input  logic         clk,
