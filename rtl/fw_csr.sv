@@ -80,8 +80,9 @@ module fw_csr #(
   );
 
   // ACCESS STATE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     TABLE,
     ACKNOWLEDGE
@@ -211,8 +212,11 @@ module fw_csr #(
       case (state)
         IDLE: begin
           if (request_sync) begin
-            state <= EXECUTE;
+            state <= DECODE;
           end
+        end
+        DECODE: begin
+          state <= EXECUTE;
         end
         EXECUTE: begin
           if (table_blocked) begin
@@ -236,6 +240,9 @@ module fw_csr #(
           if (!request_sync) begin
             state <= IDLE;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
       if (finish || (state == ACKNOWLEDGE)) begin
@@ -482,6 +489,33 @@ module fw_csr #(
     assign counter[index] = value;
   end
 
+  // METER READ-BACK
+  // The meter's read select spans every bucket across the logic field, so its
+  // result is registered in the decode cycle ahead of the read mux.
+  logic        meter_read_clk;
+  logic [15:0] meter_rate_held;
+  logic [19:0] meter_burst_held;
+  logic [19:0] meter_level_held;
+
+  fw_clock_gate u_meter_read_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (scan_en),
+    .gated_clk   (meter_read_clk)
+  );
+
+  always_ff @(posedge meter_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meter_rate_held <= '0;
+      meter_burst_held <= '0;
+      meter_level_held <= '0;
+    end else begin
+      meter_rate_held <= meter_read_rate;
+      meter_burst_held <= meter_read_burst;
+      meter_level_held <= meter_read_level;
+    end
+  end
+
   // READ MUX
   logic [31:0] register_read;
 
@@ -507,9 +541,9 @@ module fw_csr #(
     end
     if (is_meter) begin
       case (word)
-        2'd0: register_read = {16'd0, meter_read_rate};
-        2'd1: register_read = {12'd0, meter_read_burst};
-        2'd2: register_read = {12'd0, meter_read_level};
+        2'd0: register_read = {16'd0, meter_rate_held};
+        2'd1: register_read = {12'd0, meter_burst_held};
+        2'd2: register_read = {12'd0, meter_level_held};
         default: register_read = '0;
       endcase
     end
