@@ -70,7 +70,8 @@
       "tests/cases/ageing.hex",
       "tests/cases/meter.hex",
       "tests/cases/tap_bist.hex",
-      "tests/cases/bist_trst.hex"
+      "tests/cases/bist_trst.hex",
+      "tests/cases/bist_fault.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -82,7 +83,8 @@
       "+test=ageing",
       "+test=meter",
       "+test=tap_bist",
-      "+test=bist_trst"
+      "+test=bist_trst",
+      "+test=bist_fault +sram_faults=ffff,00ff,0f0f,3333,5555"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,8 @@ IR_BYPASS = 0xF
 OP_END, OP_KEY, OP_SYNC, OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_TIME, OP_POLL, \
     OP_READY, OP_CORE_RESET, OP_REG_RESET_WRITE, OP_TAP_RESET, OP_TAP_IR, \
     OP_TAP_DR, OP_TAP_POLL, OP_COUNT_CHECK, OP_PHASE, OP_EPOCH, OP_NO_ACCEPT, \
-    OP_HORIZON, OP_TAP_IDLE, OP_TICK_PERIOD = range(22)
+    OP_HORIZON, OP_TAP_IDLE, OP_TICK_PERIOD, OP_TEST_RESET, OP_READ_RANGE, \
+    OP_BACKGROUND_WAIT = range(25)
 
 # Key flags
 KEY_ALT_SWITCH = 1 << 0
@@ -79,6 +80,7 @@ KEY_ALT_PHASE = 1 << 1
 KEY_EPOCH = 1 << 2
 KEY_MEASURE = 1 << 3
 KEY_BACK_TO_BACK = 1 << 4
+KEY_UNCHECKED = 1 << 5              # verdict taken but not judged (traffic in test mode)
 
 # Other flags
 READ_ALT = 1 << 0
@@ -86,6 +88,8 @@ RESET_READ = 1 << 0                  # core reset: a register read is raised dur
 RESET_ACCESS_READ = 1 << 1           # register-port reset: the access in flight is a read
 TAP_FIRST_EDGE_LOW = 1 << 0          # TAP reset: TMS low at the first edge after release
 POLL_SEE_BUSY = 1 << 0               # TAP poll: at least one poll must see the run going
+POLL_FAULTS = 1 << 1                 # TAP poll: expect the next mask of +sram_faults
+WRITE_BACKGROUND = 1 << 0            # register write from its own process, waited for later
 
 
 def meters_of_top(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'nunatak_fw.sv')):
@@ -597,6 +601,7 @@ class Program:
         self.outstanding = 0
         self.tag = 0
         self.keys = 0
+        self.epochs = 0
         self.notes = []
 
     def emit(self, op, flags=0, address=0, data=0, mask=0, count=0, first=0, second=0,
@@ -607,6 +612,8 @@ class Program:
             | ((second & 0xFFFFFF) << 208) | ((third & 0xFFFFFF) << 184) \
             | ((epoch & 0xFF) << 176) | ((expected & 0xFFFFFFFF) << 144) | (key & ((1 << 144) - 1))
         self.records.append(value)
+        if op in (OP_EPOCH, OP_CORE_RESET, OP_TEST_RESET):
+            self.epochs += 1
 
     def next_tag(self, key):
         key = (key & ~0xFF) | self.tag
@@ -677,6 +684,19 @@ class Program:
                 '%s: model reads %08x at %04x, the run expects %08x' % (self.name, value, address, expect)
         self.emit(OP_READ, address=address, data=value, mask=mask)
         return value
+
+    def read_range(self, address, low, high):
+        """A read whose value depends on a number of ticks that only lies within bounds."""
+        if self.outstanding:
+            self.sync()
+        self.emit(OP_READ_RANGE, address=address, data=low, count=high)
+
+    def background_write(self, address, data):
+        """A write that waits for an event the program drives from the TAP.
+
+        The model is not changed here: the caller applies the write where it lands.
+        """
+        self.emit(OP_WRITE, flags=WRITE_BACKGROUND, address=address, data=data)
 
     def read_either(self, address, first, second, mask=0xFFFFFFFF):
         if self.outstanding:
@@ -934,7 +954,7 @@ SERVER_B = address('192.168.10.6')
 # RUN: CORE RESET
 def run_reset_core(rng):
     p = Program('reset_core')
-    p.notes.append('Core reset alone in mid-traffic, a request held across it, and a reset between staged writes.')
+    p.notes.append('Core reset alone in mid-traffic, a request held across it, a reset between staged writes, and a reset in test mode.')
     p.horizon()
     wait_init(p)
     p.read(REG_STATUS, expect=STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
@@ -943,8 +963,13 @@ def run_reset_core(rng):
     p.write_rule(1, rule_key(masks, 1, make_key(0, SERVER, 0, 80, 6)), 5, DENY)
     p.write_rule(2, rule_key(masks, 2, make_key(address('10.1.7.0'), 0, 0, 0, 0)), 6, PERMIT, 0)
     p.write(REG_METER + 1, 1500)
+    for meter in range(1, p.model.meters):
+        p.write(REG_METER + 4 * meter, 0x0100 + meter)
+        p.write(REG_METER + 4 * meter + 1, 0x8000 + meter)
     p.write(REG_TIMEOUT_EST, 0x2222)
     p.write(REG_TICK_DIV, 0x7777)
+    p.write(REG_METER_DIV, 0x6666)
+    p.write(REG_TIMEOUT_NEW, 0x0333)
 
     def mixed_key():
         choice = rng.randrange(3)
@@ -977,9 +1002,13 @@ def run_reset_core(rng):
 
     # Everything in the core domain is back at its reset value
     p.read(REG_STATUS, expect=STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
-    for register in (REG_CONFIG, REG_TIME, REG_TICK_DIV, REG_METER_DIV, REG_TIMEOUT_NEW, REG_TIMEOUT_EST,
-                     REG_MASK + 4, REG_MASK + 7, REG_METER + 1, REG_METER + 2):
+    for register in (REG_CONFIG, REG_TIME, REG_TICK_DIV, REG_METER_DIV, REG_TIMEOUT_NEW, REG_TIMEOUT_EST):
         p.read(register)
+    for register in range(REG_MASK, REG_MASK + 16):
+        p.read(register)
+    for register in range(REG_METER, REG_METER + 4 * p.model.meters):
+        if register & 3 != 3:
+            p.read(register)
     p.table_read(rule_address(1, rule_index(1, rule_key(masks, 1, make_key(0, SERVER, 0, 80, 6)))))
     p.write(REG_STATUS, STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
     p.read(REG_STATUS, expect=0)
@@ -1033,6 +1062,36 @@ def run_reset_core(rng):
     p.emit(OP_REG_RESET_WRITE, flags=RESET_ACCESS_READ, address=conn_address(0, 10, 0), count=3)
     p.read(REG_ID)
     p.read(REG_STATUS)
+
+    # Core reset in test mode, where rst_n reaches the core without the
+    # synchronizer. A pulse shorter than one cycle falls while the first key
+    # stands between bank compare and merge, and no key accepted before it may
+    # leave a verdict. Traffic is not defined in test mode, so the verdicts of
+    # the keys served after the reset are taken but not judged.
+    # The normal reset ahead of it gives the bench the time from release to the
+    # first key_ready, which the test-mode reset must beat by the two
+    # synchronizer edges.
+    p.phase(6)
+    wait_init(p)
+    p.emit(OP_CORE_RESET, count=4)
+    p.model.core_reset()
+    wait_init(p)
+    p.write(REG_STATUS, STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
+    p.write(REG_CONFIG, PERMIT)
+    p.tap_ir(IR_SCAN_MODE)
+    for _ in range(12):
+        p.key(mixed_key(), flags=KEY_UNCHECKED)
+    p.emit(OP_TEST_RESET, count=4)
+    p.sync()
+    p.model.core_reset()
+    p.tap_ir(IR_BYPASS)
+    p.emit(OP_COUNT_CHECK, address=REG_COUNTER + CNT_KEYS)
+    p.read(REG_STATUS, expect=STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
+    p.read(REG_CONFIG, expect=0)
+    p.clear_counters()
+    for _ in range(20):
+        p.key(mixed_key())
+    p.check_counters()
     p.end()
     return p
 
@@ -1468,6 +1527,36 @@ def run_flow(rng):
     for flow_key in written:
         p.key(flow_key)
     p.check_counters()
+
+    # Register reads of four fixed entries while new flows insert into other
+    # buckets at full rate, so that each read slot follows a key that wrote
+    # the same way. The entries are established at time 0 and never expire
+    # in this run.
+    p.phase(6)
+    p.write(REG_CONFIG, TRACK)
+    fixed = key_with_buckets(make_key(address('10.1.90.90'), SERVER_B, 49000, 7001, 17, 3, 2, 64),
+                             bucket0=460, free=('sport',))
+    fixed_buckets = [conn_hash(s, canonical(fixed)[0]) for s in range(2)]
+    places = [(subtable, fixed_buckets[subtable], way) for subtable in range(2) for way in range(2)]
+    for number, (subtable, bucket, way) in enumerate(places):
+        p.table_write(conn_address(subtable, bucket, way),
+                      conn_entry(canonical(fixed)[0] + number, 0, STATE_ESTABLISHED, 0))
+    streamed = 0
+    while streamed < 360:
+        key = make_key(random_client(rng, '10.4'), SERVER_B, rng.randrange(1024, 65536), 7002, 17, 3, 2, 64)
+        tuple_value = canonical(key)[0]
+        if [conn_hash(s, tuple_value) for s in range(2)] == fixed_buckets or \
+                conn_hash(0, tuple_value) == fixed_buckets[0] or conn_hash(1, tuple_value) == fixed_buckets[1]:
+            continue
+        p.key(key)
+        streamed += 1
+    for _ in range(2):
+        for subtable, bucket, way in places:
+            for word in range(4):
+                p.read(conn_address(subtable, bucket, way, word), concurrent=True)
+    p.sync()
+    p.write(REG_CONFIG, DENY)
+    p.check_counters()
     p.end()
     return p
 
@@ -1675,10 +1764,15 @@ def run_meter(rng):
     # The divider goes back to its maximum, so no tick comes before the run ends.
     p.phase(4)
     p.write(REG_METER_DIV, 0xFFFF)
-    for pattern in (0x5A5A5, 0xA5A5A):
+    # The low half of each burst differs from its rate, and the second pass
+    # writes burst before rate, so a write that also loads the other register
+    # of its meter shows in the read-back.
+    for first, pattern in enumerate((0x5A5A5, 0xA5A5A)):
         for meter in range(48):
-            p.write(REG_METER + 4 * meter, (pattern ^ (meter * 0x0101)) & 0xFFFF)
-            p.write(REG_METER + 4 * meter + 1, (pattern ^ (meter * 0x10101)) & 0xFFFFF)
+            writes = [(REG_METER + 4 * meter, (pattern ^ (meter * 0x0101)) & 0xFFFF),
+                      (REG_METER + 4 * meter + 1, (pattern ^ (meter * 0x10101) ^ 0x0F0F0) & 0xFFFFF)]
+            for register, value in (writes if first == 0 else writes[::-1]):
+                p.write(register, value)
         for meter in range(48):
             p.read(REG_METER + 4 * meter)
             p.read(REG_METER + 4 * meter + 1)
@@ -1707,6 +1801,19 @@ def run_meter(rng):
     for meter in range(p.model.meters):
         p.read(REG_METER + 4 * meter + 2)
     p.check_counters()
+
+    # A burst of ticks between two divider writes drains every level. The
+    # number of ticks is only known to lie between 1 and 200, and a rate of 1
+    # keeps each level inside that window above zero.
+    p.phase(5)
+    for meter in range(p.model.meters):
+        p.write(REG_METER + 4 * meter, 1)
+    p.write(REG_METER_DIV, 1)
+    p.write(REG_METER_DIV, 0xFFFF)
+    for meter in range(p.model.meters):
+        level = p.model.level[meter]
+        assert level > 200, 'meter %d level %d is too low for the drain window' % (meter, level)
+        p.read_range(REG_METER + 4 * meter + 2, level - 200, level - 1)
     p.end()
     return p
 
@@ -1795,6 +1902,25 @@ def run_tap_bist(rng):
         p.key(make_key(random_client(rng), SERVER, rng.randrange(1024, 65536), 80, 6, 1, 1, 64))
     p.check_counters()
 
+    # Traffic that reads nonzero words from all sixteen macros leaves the
+    # status of the last run as it was: rules in every table that the group
+    # hits, and four entries filling both buckets of the group.
+    group = flow_group([make_key(address('10.1.9.%d' % (i + 1)), SERVER_B, 46000 + i, 9000, 6, 0x7A5, 9, 64)
+                        for i in range(4)], 333)
+    p.write_rule(0, rule_key(masks, 0, group[0]), 9, TRACK)
+    p.write_rule(1, rule_key(masks, 1, group[0]), 8, TRACK)
+    # Table 2 matches on the source prefix alone, so a rule there has a zero
+    # low half. A word without its valid bit but with a payload stands in.
+    p.table_write(rule_address(2, rule_index(2, rule_key(masks, 2, group[0]))),
+                  0x0123456789ABCDEF_FEDCBA9876543210 & ~(1 << 127))
+    p.write_rule(3, rule_key(masks, 3, group[0]), 6, TRACK)
+    for flow_key in group + group:
+        p.key(flow_key)
+    p.sync()
+    p.tap_ir(IR_MBIST_STATUS)
+    p.tap_dr(17, 0, 0x00001)
+    p.tap_ir(IR_BYPASS)
+
     # A second run from idle reports the same status
     p.phase(4)
     p.tap_ir(IR_MBIST_RUN)
@@ -1808,6 +1934,27 @@ def run_tap_bist(rng):
     p.model.clear_tables()
     p.key(make_key(random_client(rng), SERVER, 1234, 80, 6, 1, 1, 64))
 
+    # A rule written while BIST runs waits until BIST has been left and the
+    # exit sweep has ended, and then lands
+    late = make_key(address('10.1.8.77'), SERVER_B, 1000, 443, 6, 1, 1, 64)
+    late_word = rule_word(rule_key(masks, 0, late), 14, DENY, NO_METER)
+    late_address = rule_address(0, rule_index(0, rule_key(masks, 0, late)))
+    p.tap_ir(IR_MBIST_RUN)
+    p.emit(OP_POLL, address=REG_STATUS, data=STATUS_BIST_ACTIVE, mask=STATUS_BIST_ACTIVE, count=100)
+    p.tap_ir(IR_MBIST_STATUS)
+    for word in range(4):
+        p.background_write(late_address | word, (late_word >> (32 * word)) & 0xFFFFFFFF)
+    p.emit(OP_TAP_POLL, address=150, data=0, count=40)
+    p.tap_ir(IR_BYPASS)
+    p.emit(OP_BACKGROUND_WAIT)
+    p.model.clear_tables()
+    for word in range(4):
+        p.model.write(late_address | word, (late_word >> (32 * word)) & 0xFFFFFFFF)
+    p.read(REG_STATUS, mask=STATUS_TABLES_CLEARED | STATUS_INIT_BUSY | STATUS_BIST_ACTIVE,
+           expect=STATUS_TABLES_CLEARED)
+    p.table_read(late_address)
+    p.key(late)
+
     # Core reset in the middle of a run: the run starts again after the init sweep
     p.phase(5)
     p.tap_ir(IR_MBIST_RUN)
@@ -1815,11 +1962,19 @@ def run_tap_bist(rng):
     p.tap_ir(IR_MBIST_STATUS)
     p.tap_dr(17, 0, 0)
     p.tap_idle(100)
+    # A key is offered from before the reset until BIST mode is left. It must
+    # wait through the reset, the init sweep and the new run, and is served
+    # after the exit.
+    p.emit(OP_NO_ACCEPT, data=1)
+    after_reset = Model()
+    p.key_epoch(make_key(random_client(rng), SERVER, 4321, 80, 6, 1, 1, 64), p.model, after_reset,
+                epoch=p.epochs + 1)
     p.emit(OP_CORE_RESET, count=6)
-    p.model.core_reset()
+    p.model = after_reset
     p.tap_dr(17, 0, 0)
     p.emit(OP_TAP_POLL, flags=POLL_SEE_BUSY, address=150, data=0, count=40)
     p.tap_ir(IR_BYPASS)
+    p.emit(OP_NO_ACCEPT, data=0)
     p.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED,
            mask=STATUS_TABLES_CLEARED | STATUS_INIT_BUSY | STATUS_BIST_ACTIVE, count=200)
     p.read(REG_STATUS)
@@ -1915,6 +2070,41 @@ def run_bist_trst(rng):
     return p
 
 
+# RUN: BIST WITH FAULTY MACROS
+FAULT_MASKS = (0xFFFF, 0x00FF, 0x0F0F, 0x3333, 0x5555)
+FAULT_PLUSARG = '+sram_faults=' + ','.join('%04x' % mask for mask in FAULT_MASKS)
+
+
+def run_bist_fault(rng):
+    """March C- against the SRAM model's stuck read bits, one mask of faulty macros per run.
+
+    The first run has every macro faulty. The four after it give each macro its
+    own pattern of four flags, so a status bit that reports another macro shows.
+    The bench takes the masks from the same plusarg as the SRAM model.
+    """
+    p = Program('bist_fault')
+    p.notes.append('BIST runs with stuck read bits in chosen macros; needs %s.' % FAULT_PLUSARG)
+    wait_init(p)
+    masks = service_setup(p, PERMIT)
+    for mask in FAULT_MASKS:
+        p.tap_ir(IR_MBIST_RUN)
+        p.emit(OP_POLL, address=REG_STATUS, data=STATUS_BIST_ACTIVE, mask=STATUS_BIST_ACTIVE, count=100)
+        p.tap_ir(IR_MBIST_STATUS)
+        p.emit(OP_TAP_POLL, flags=POLL_FAULTS, address=150, data=mask, count=40)
+        p.tap_ir(IR_BYPASS)
+        p.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED,
+               mask=STATUS_TABLES_CLEARED | STATUS_INIT_BUSY | STATUS_BIST_ACTIVE, count=200)
+    p.model.clear_tables()
+
+    # The faults act in BIST only, so traffic afterwards is clean
+    p.write_rule(1, rule_key(masks, 1, make_key(0, SERVER, 0, 80, 6)), 5, DENY)
+    for _ in range(20):
+        p.key(make_key(random_client(rng), SERVER, rng.randrange(1024, 65536), 80, 6, 1, 1, 64))
+    p.check_counters()
+    p.end()
+    return p
+
+
 # DRIVER
 RUNS = {
     'workload': run_workload,
@@ -1926,6 +2116,7 @@ RUNS = {
     'meter': run_meter,
     'tap_bist': run_tap_bist,
     'bist_trst': run_bist_trst,
+    'bist_fault': run_bist_fault,
 }
 
 

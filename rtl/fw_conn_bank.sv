@@ -9,8 +9,8 @@ module fw_conn_bank (
   input  logic          write_clear,
   input  logic [8:0]    write_address,
   input  logic [127:0]  write_entry,
-  input  logic          init_write,
-  input  logic [8:0]    init_address,
+  input  logic          init_write_next,    // sweep state for the next cycle
+  input  logic [8:0]    init_address_next,
 
   input  logic [103:0]  compare_tuple,
   input  logic [15:0]   compare_time,
@@ -32,6 +32,20 @@ module fw_conn_bank (
   input  logic          bist_clear,
   output logic [1:0]    bist_fail
 );
+
+  // INIT SWEEP COPY
+  logic       init_write;
+  logic [8:0] init_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_write <= 1'b1;
+      init_address <= '0;
+    end else begin
+      init_write <= init_write_next;
+      init_address <= init_address_next;
+    end
+  end
 
   // SRAM PORT
   // Reads and write-backs never share a cycle, so the write enable alone

@@ -37,8 +37,8 @@ module fw_conn_track (
   output logic [127:0]       bank_write_entry,
 
   input  logic               init_request,
-  output logic               init_write,
-  output logic [8:0]         init_address,
+  output logic               init_busy_next,       // registered in each bank as its init_write
+  output logic [8:0]         init_address_next,
   output logic               init_busy,
   output logic               init_done,
 
@@ -104,6 +104,25 @@ module fw_conn_track (
   );
 
   // INIT SWEEP
+  logic       init_write;
+  logic [8:0] init_address;
+
+  // The banks register their own copy of the sweep from the next-state values,
+  // so the sweep's select reaches 1,024 SRAM data pins from local flops.
+  always_comb begin
+    init_busy_next = init_busy;
+    init_address_next = init_address;
+    if (init_request) begin
+      init_busy_next = 1'b1;
+      init_address_next = '0;
+    end else if (init_busy) begin
+      init_address_next = init_address + 9'd1;
+      if (init_address == 9'h1FF) begin
+        init_busy_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
@@ -111,15 +130,8 @@ module fw_conn_track (
       init_done <= 1'b0;
     end else begin
       init_done <= init_busy && !init_request && (init_address == 9'h1FF);
-      if (init_request) begin
-        init_busy <= 1'b1;
-        init_address <= '0;
-      end else if (init_busy) begin
-        init_address <= init_address + 9'd1;
-        if (init_address == 9'h1FF) begin
-          init_busy <= 1'b0;
-        end
-      end
+      init_busy <= init_busy_next;
+      init_address <= init_address_next;
     end
   end
 

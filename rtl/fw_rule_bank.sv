@@ -25,8 +25,8 @@ module fw_rule_bank #(
   output logic         access_done,
   output logic [127:0] access_read_data,    // valid with access_done
 
-  input  logic         init_write,
-  input  logic [8:0]   init_address,
+  input  logic         init_write_next,     // sweep state for the next cycle
+  input  logic [8:0]   init_address_next,
 
   input  logic         bist_enable,
   input  logic         bist_mem_enable,
@@ -37,6 +37,20 @@ module fw_rule_bank #(
   input  logic         bist_clear,
   output logic [1:0]   bist_fail
 );
+
+  // INIT SWEEP COPY
+  logic       init_write;
+  logic [8:0] init_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_write <= 1'b1;
+      init_address <= '0;
+    end else begin
+      init_write <= init_write_next;
+      init_address <= init_address_next;
+    end
+  end
 
   // REGISTER ACCESS
   // Accesses go only to phase-1 cycles, which lookups leave free. The issued

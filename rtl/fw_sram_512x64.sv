@@ -37,4 +37,27 @@ module fw_sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // CHECKS
+  // The macro allows no access at the edge before or after A_BIST_EN changes.
+  // A core reset breaks that rule, because it drops A_BIST_EN at once while the
+  // init sweep already writes zero to word 0. That case is left out, since the
+  // sweep rewrites every word afterwards. The first edges after time zero are
+  // not judged, because the state before the first reset is arbitrary.
+  logic       bist_enable_last;
+  logic       access_last;
+  logic [2:0] edges_seen = '0;
+
+  always_ff @(posedge clk) begin
+    bist_enable_last <= bist_enable;
+    access_last <= mem_enable || bist_mem_enable;
+    if (edges_seen != 3'd4) begin
+      edges_seen <= edges_seen + 3'd1;
+    end
+    if ((edges_seen == 3'd4) && (bist_enable != bist_enable_last)) begin
+      if (bist_enable || !(mem_enable && write_enable && (address == '0) && (write_data == '0))) begin
+        bist_enable_guard: assert (!access_last && !mem_enable && !bist_mem_enable);
+      end
+    end
+  end
+
 endmodule

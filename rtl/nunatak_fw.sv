@@ -100,8 +100,8 @@ module nunatak_fw #(
 
   // init sweep and BIST
   logic        init_request;
-  logic        init_write;
-  logic [8:0]  init_address;
+  logic        init_write_next;
+  logic [8:0]  init_address_next;
   logic        init_busy;
   logic        init_done;
   logic        bist_quiesce;
@@ -300,8 +300,8 @@ module nunatak_fw #(
       .access_write_data (rule_write_data),
       .access_done       (rule_done_bank[t]),
       .access_read_data  (rule_read_data_bank[t]),
-      .init_write        (init_write),
-      .init_address      (init_address),
+      .init_write_next   (init_write_next),
+      .init_address_next (init_address_next),
       .bist_enable       (bist_enable),
       .bist_mem_enable   (bist_mem_enable),
       .bist_write_enable (bist_write_enable),
@@ -399,8 +399,8 @@ module nunatak_fw #(
     .bank_write_address  (conn_write_address),
     .bank_write_entry    (conn_write_entry),
     .init_request        (init_request),
-    .init_write          (init_write),
-    .init_address        (init_address),
+    .init_busy_next      (init_write_next),
+    .init_address_next   (init_address_next),
     .init_busy           (init_busy),
     .init_done           (init_done),
     .conn_request        (conn_request),
@@ -431,8 +431,8 @@ module nunatak_fw #(
       .write_clear         (conn_write_clear[c]),
       .write_address       (conn_write_address[c / 2]),
       .write_entry         (conn_write_entry),
-      .init_write          (init_write),
-      .init_address        (init_address),
+      .init_write_next     (init_write_next),
+      .init_address_next   (init_address_next),
       .compare_tuple       (compare_tuple),
       .compare_time        (compare_time),
       .window_new          (window_new),

@@ -28,15 +28,22 @@ module nunatak_fw_tb;
   localparam int OP_HORIZON = 19;
   localparam int OP_TAP_IDLE = 20;
   localparam int OP_TICK_PERIOD = 21;
+  localparam int OP_TEST_RESET = 22;
+  localparam int OP_READ_RANGE = 23;
+  localparam int OP_BACKGROUND_WAIT = 24;
 
   localparam logic [7:0] KEY_ALT_SWITCH = 8'h01;
   localparam logic [7:0] KEY_ALT_PHASE = 8'h02;
   localparam logic [7:0] KEY_EPOCH = 8'h04;
   localparam logic [7:0] KEY_MEASURE = 8'h08;
   localparam logic [7:0] KEY_BACK_TO_BACK = 8'h10;
+  localparam logic [7:0] KEY_UNCHECKED = 8'h20;
 
   localparam int INIT_CYCLES = 512;                  // init sweep, one word of every SRAM per cycle
+  localparam int LATENCY_CYCLES = 6;                 // accept to verdict_valid into an empty FIFO
+  localparam int TEST_MODE_GAIN = 2;                 // reset synchronizer stages bypassed in test mode
   localparam int REG_TIMEOUT = 4000;                 // reg_clk cycles for one access
+  localparam int BACKGROUND_TIMEOUT = 20000;         // reg_clk cycles for one access waiting out BIST
   localparam int SYNC_TIMEOUT = 50000;               // clk cycles
   localparam int MAX_ERRORS = 20;
   localparam logic [15:0] REG_TIME = 16'h0003;
@@ -135,6 +142,9 @@ module nunatak_fw_tb;
   int      epoch;                                    // core resets and BIST runs issued by the program
   bit      core_in_reset;
   longint  core_release_cycle;
+  bit      release_in_test_mode;
+  bit      ready_since_release;
+  longint  normal_ready_delay;                       // release to first key_ready, last normal reset
   longint  horizon;
   int      epoch_accepts;                            // keys accepted since the last core reset
   bit      no_accept_window;
@@ -147,6 +157,7 @@ module nunatak_fw_tb;
   int      key_gap;
   longint  last_accept;
   bit      have_accept;
+  int      accept_count;
 
   // expected verdicts
   record_t expect_record [$];
@@ -156,6 +167,8 @@ module nunatak_fw_tb;
   logic [2:0] phases_alive;
   longint  verdict_first_seen;
   bit      verdict_pending_seen;
+  bit      verdict_first_rise;                       // the head verdict came into an empty FIFO
+  bit      verdict_valid_last;
   logic [23:0] verdict_held;
   bit      verdict_stalled;
   int      ready_mode;
@@ -171,12 +184,16 @@ module nunatak_fw_tb;
   real     measure_last_ns;
   int      latency_worst;
 
-  // register port monitor
+  // register port monitor and background writes
+  record_t background_queue [$];
+  bit      background_busy;
   bit      reg_active;
   bit      reg_ack_last;
 
-  // TAP
+  // TAP and BIST faults
   bit      tap_in_reset_state;                       // Test-Logic-Reset, else Run-Test/Idle
+  logic [15:0] fault_masks [$];                      // +sram_faults, one mask per BIST entry
+  int      fault_polls;
   bit      tdo_reported;
 
   // REPORTING
@@ -243,6 +260,10 @@ module nunatak_fw_tb;
     logic [3:0] group;
     flags = flags_of(r);
     expected = $sformatf("%06h", verdict_of(r, 0));
+    if ((flags & KEY_UNCHECKED) != 0) begin
+      expected = "any value (not judged)";
+      return 1'b1;
+    end
     if ((flags & KEY_EPOCH) != 0) begin
       logic [23:0] value;
       value = accepted_epoch >= int'(epoch_of(r)) ? verdict_of(r, 1) : verdict_of(r, 0);
@@ -288,6 +309,7 @@ module nunatak_fw_tb;
       if (!verdict_pending_seen) begin
         verdict_pending_seen = 1'b1;
         verdict_first_seen = cycle;
+        verdict_first_rise = !verdict_valid_last;
       end
       if (verdict_stalled && verdict_data != verdict_held)
         fail($sformatf("verdict_data changed from %06h to %06h while stalled", verdict_held, verdict_data));
@@ -313,15 +335,19 @@ module nunatak_fw_tb;
           fail($sformatf("verdict of key tag %02h accepted at cycle %0d: expected %s, seen %06h",
                          r[7:0], accepted, expected, verdict_data));
         verdicts_checked++;
-        if ((flags_of(r) & KEY_MEASURE) != 0) begin
+        begin
           int latency;
           latency = int'(verdict_first_seen - 1 - accepted);
-          if (latency > latency_worst)
+          if (verdict_first_rise && latency != LATENCY_CYCLES)
+            fail($sformatf("verdict of key tag %02h came into an empty FIFO %0d cycles after its accept, expected %0d",
+                           r[7:0], latency, LATENCY_CYCLES));
+          if ((flags_of(r) & KEY_MEASURE) != 0 && latency > latency_worst)
             latency_worst = latency;
         end
       end
       verdict_pending_seen = 1'b0;
     end
+    verdict_valid_last = verdict_valid && !core_in_reset;
 
     // key_ready rules at the port
     if (key_ready && (core_in_reset || cycle - core_release_cycle < INIT_CYCLES))
@@ -329,6 +355,21 @@ module nunatak_fw_tb;
     if (key_ready && key_ready_last)
       fail("key_ready high in two cycles running, outside the first cycle of a slot");
     key_ready_last = key_ready && !core_in_reset;
+
+    // In test mode the core leaves reset at the release itself, two edges
+    // earlier than through the synchronizer, and so does the first key_ready.
+    if (key_ready && !core_in_reset && !ready_since_release) begin
+      longint delay;
+      ready_since_release = 1'b1;
+      delay = cycle - core_release_cycle;
+      if (!release_in_test_mode)
+        normal_ready_delay = delay;
+      else if (normal_ready_delay == 0)
+        fail("test-mode reset with no normal core reset measured before it");
+      else if (delay != normal_ready_delay - TEST_MODE_GAIN)
+        fail($sformatf("first key_ready %0d cycles after a test-mode reset, %0d after a normal one, expected %0d less",
+                       delay, normal_ready_delay, TEST_MODE_GAIN));
+    end
 
     // key accept
     if (key_state == 2 && key_valid && key_ready) begin
@@ -362,6 +403,7 @@ module nunatak_fw_tb;
       epoch_accepts++;
       last_accept = cycle;
       have_accept = 1'b1;
+      accept_count++;
       key_state = 0;
     end
 
@@ -410,11 +452,14 @@ module nunatak_fw_tb;
 
   // REGISTER PORT ACCESS
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+                            output logic [31:0] read_data, input int timeout = REG_TIMEOUT,
+                            input bit background = 1'b0);
     int waited;
     if (horizon > 0 && !core_in_reset && cycle - core_release_cycle > horizon)
       fail($sformatf("register access %0d cycles after the core reset, past the fixed-time horizon",
                      cycle - core_release_cycle));
+    if (background_busy && !background)
+      fail($sformatf("register access to %04h while background writes are still waiting", address));
     @(negedge reg_clk);
     reg_req = 1'b1;
     reg_write = write;
@@ -428,7 +473,7 @@ module nunatak_fw_tb;
       if (reg_ack)
         break;
       waited++;
-      if (waited > REG_TIMEOUT) begin
+      if (waited > timeout) begin
         fail($sformatf("no reg_ack for %s of %04h", write ? "write" : "read", address));
         break;
       end
@@ -450,6 +495,38 @@ module nunatak_fw_tb;
     if ((value & mask) != (expected & mask) && !(either && (value & mask) == (other & mask)))
       fail($sformatf("read of %04h: expected %08h%s (mask %08h), seen %08h", address, expected,
                      either ? $sformatf(" or %08h", other) : "", mask, value));
+  endtask
+
+  task automatic reg_read_range(input record_t r);
+    logic [31:0] value;
+    reg_access(1'b0, address_of(r), 32'd0, value);
+    if (value < data_of(r) || value > count_of(r))
+      fail($sformatf("read of %04h: expected %0d to %0d, seen %0d", address_of(r), data_of(r), count_of(r), value));
+  endtask
+
+  // BACKGROUND WRITES
+  // Writes that must wait for an event driven from the TAP go out from their
+  // own process, so that the program can go on with TAP operations.
+  initial begin
+    background_busy = 1'b0;
+    forever begin
+      @(posedge reg_clk);
+      if (background_queue.size() != 0) begin
+        record_t r;
+        logic [31:0] ignored;
+        background_busy = 1'b1;
+        r = background_queue.pop_front();
+        reg_access(1'b1, address_of(r), data_of(r), ignored, BACKGROUND_TIMEOUT, 1'b1);
+        background_busy = background_queue.size() != 0;
+      end
+    end
+  end
+
+  task automatic background_wait();
+    for (int i = 0; i < BACKGROUND_TIMEOUT && (background_busy || background_queue.size() != 0); i++)
+      @(posedge reg_clk);
+    if (background_busy || background_queue.size() != 0)
+      fail("background writes still waiting");
   endtask
 
   // TAP ACCESS
@@ -540,19 +617,31 @@ module nunatak_fw_tb;
   endtask
 
   // BIST status: done is bit 0, the sixteen fail flags follow
+  // With POLL_FAULTS the expected fail flags are the next mask of
+  // +sram_faults, which the SRAM model applies at the same BIST entry.
   task automatic tap_poll(input record_t r);
     logic [31:0] status;
+    logic [15:0] expected;
     int busy;
     bit done;
     busy = 0;
     done = 1'b0;
+    expected = data_of(r)[15:0];
+    if (flags_of(r)[1]) begin
+      if (fault_polls >= fault_masks.size()) begin
+        fail($sformatf("fault run %0d, but +sram_faults gives %0d masks", fault_polls + 1, fault_masks.size()));
+        return;
+      end
+      expected = fault_masks[fault_polls];
+      fault_polls++;
+    end
     for (int i = 0; i < int'(count_of(r)); i++) begin
       tap_idle(int'(address_of(r)));
       tap_dr(17, 32'd0, 0, status);
       if (status[0]) begin
         done = 1'b1;
-        if (status[16:1] != data_of(r)[15:0])
-          fail($sformatf("BIST fail flags %04h, expected %04h", status[16:1], data_of(r)[15:0]));
+        if (status[16:1] != expected)
+          fail($sformatf("BIST fail flags %04h, expected %04h", status[16:1], expected));
         break;
       end
       if (status[16:1] != 16'd0)
@@ -563,7 +652,7 @@ module nunatak_fw_tb;
       fail($sformatf("BIST not done after %0d polls", count_of(r)));
     if (flags_of(r)[0] && busy == 0)
       fail("BIST was already done at the first poll, so no poll saw it running");
-    $display("%s: BIST done after %0d polls that saw it running", test_name, busy);
+    $display("%s: BIST done after %0d polls that saw it running, fail flags %04h", test_name, busy, expected);
   endtask
 
   // RESETS
@@ -584,6 +673,9 @@ module nunatak_fw_tb;
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cycle = cycle;
+    release_in_test_mode = 1'b0;
+    ready_since_release = 1'b0;
+    verdict_valid_last = 1'b0;
   endtask
 
   task automatic core_reset_op(input record_t r);
@@ -600,6 +692,49 @@ module nunatak_fw_tb;
                          address_of(r), data_of(r), value));
       end
     join
+  endtask
+
+  // In test mode the reset synchronizers pass rst_n straight through, so a
+  // pulse shorter than one clk cycle resets the core at once. The pulse falls
+  // in the cycle that is count_of(r) edges after a key accept, so that key is
+  // caught in a known stage and must never produce a verdict.
+  task automatic test_mode_reset(input record_t r);
+    int seen;
+    longint target;
+    seen = accept_count;
+    for (int i = 0; i < 2000 && accept_count == seen; i++) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+    end
+    if (accept_count == seen) begin
+      fail("no key accepted ahead of the test-mode reset");
+      return;
+    end
+    target = last_accept + 1 + longint'(count_of(r));
+    while (cycle < target) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+    end
+    if (cycle != target)
+      fail($sformatf("test-mode reset placed %0d edges after the accept, expected %0d", cycle - 1 - last_accept,
+                     count_of(r)));
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    epoch++;
+    epoch_accepts = 0;
+    expect_record.delete();
+    expect_accept.delete();
+    expect_epoch.delete();
+    verdict_pending_seen = 1'b0;
+    verdict_stalled = 1'b0;
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_cycle = cycle;
+    release_in_test_mode = 1'b1;
+    ready_since_release = 1'b0;
+    verdict_valid_last = 1'b0;
+    $display("%s: test-mode reset %0d edges after the accept at cycle %0d", test_name, count_of(r), last_accept);
   endtask
 
   // The master is in the register-port domain, so its request goes with the reset.
@@ -716,7 +851,16 @@ module nunatak_fw_tb;
     case (int'(op_of(r)))
       OP_KEY: key_queue.push_back(r);
       OP_SYNC: sync_keys();
-      OP_WRITE: reg_access(1'b1, address_of(r), data_of(r), value);
+      OP_WRITE: begin
+        if (flags_of(r)[0]) begin
+          background_busy = 1'b1;
+          background_queue.push_back(r);
+        end else begin
+          reg_access(1'b1, address_of(r), data_of(r), value);
+        end
+      end
+      OP_READ_RANGE: reg_read_range(r);
+      OP_BACKGROUND_WAIT: background_wait();
       OP_READ: reg_read_check(address_of(r), data_of(r), mask_of(r), flags_of(r)[0], count_of(r));
       OP_WAIT: repeat (int'(count_of(r))) @(posedge clk);
       OP_WAIT_TIME: wait_time(r);
@@ -738,6 +882,7 @@ module nunatak_fw_tb;
       OP_TAP_POLL: tap_poll(r);
       OP_TAP_IDLE: tap_idle(int'(count_of(r)));
       OP_TICK_PERIOD: tick_period(r);
+      OP_TEST_RESET: test_mode_reset(r);
       OP_COUNT_CHECK: begin
         reg_access(1'b0, address_of(r), 32'd0, value);
         if (value != epoch_accepts)
@@ -785,9 +930,15 @@ module nunatak_fw_tb;
     key_current = '0;
     last_accept = 0;
     have_accept = 1'b0;
+    accept_count = 0;
     phases_alive = 3'b111;
     verdict_first_seen = 0;
     verdict_pending_seen = 1'b0;
+    verdict_first_rise = 1'b0;
+    verdict_valid_last = 1'b0;
+    release_in_test_mode = 1'b0;
+    ready_since_release = 1'b1;
+    normal_ready_delay = 0;
     verdict_held = 24'd0;
     verdict_stalled = 1'b0;
     ready_mode = 0;
@@ -816,6 +967,20 @@ module nunatak_fw_tb;
       $display("ERROR no +test=NAME given");
       $display("BENCH FAIL: no test");
       $finish;
+    end
+    fault_polls = 0;
+    begin
+      string text;
+      if ($value$plusargs("sram_faults=%s", text)) begin
+        int start;
+        start = 0;
+        for (int i = 0; i <= text.len(); i++) begin
+          if (i == text.len() || text.getc(i) == ",") begin
+            fault_masks.push_back(16'(text.substr(start, i - 1).atohex()));
+            start = i + 1;
+          end
+        end
+      end
     end
     path = {"tests/cases/", test_name, ".hex"};
     $readmemh(path, program_memory);
@@ -847,6 +1012,9 @@ module nunatak_fw_tb;
       rst_n = 1'b1;
       core_in_reset = 1'b0;
       core_release_cycle = cycle;
+      release_in_test_mode = 1'b0;
+      ready_since_release = 1'b0;
+      verdict_valid_last = 1'b0;
       repeat (4) @(posedge reg_clk);
     end
 

@@ -3,7 +3,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 PERIOD_NS=8.51
-RUNS=(workload reset_core reset_reg_tap rule_load flow ageing meter tap_bist bist_trst)
+RUNS=(workload reset_core reset_reg_tap rule_load flow ageing meter tap_bist bist_trst bist_fault)
+declare -A EXTRA=([bist_fault]="+sram_faults=ffff,00ff,0f0f,3333,5555")
 OUT=build/bench/run
 JOBS=4
 MINUTES=5
@@ -19,12 +20,14 @@ done
 [ $# -gt 0 ] && RUNS=("$@")
 
 # SOURCES
+# The SRAM macro is the kit's array behind the project's fault model, which
+# acts only on the bist_fault run's plusarg.
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 MODELS=(
     "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-    "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    tb/sram_fault_model.sv
 )
 for file in "${MODELS[@]}" tb/nunatak_fw_tb.sv rtl/nunatak_fw.sv; do
     if [ ! -f "$file" ]; then
@@ -60,7 +63,8 @@ failed=0
 for run in "${RUNS[@]}"; do
     log="$OUT/$run.log"
     start=$(date +%s%N)
-    timeout "${MINUTES}m" "$OUT/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout "${MINUTES}m" "$OUT/obj/bench" +verilator+seed+1 "+test=$run" ${EXTRA[$run]:-} "+period_ns=$PERIOD_NS" \
+        > "$log" 2>&1
     code=$?
     seconds=$(awk -v start="$start" -v stop="$(date +%s%N)" 'BEGIN { print (stop - start) / 1e9 }')
     last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -n 1)
@@ -69,7 +73,7 @@ for run in "${RUNS[@]}"; do
         printf '%-16s pass  %6.1f s\n' "$run" "$seconds"
     else
         failed=$((failed + 1))
-        printf '%-16s FAIL  %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 -e '^ERROR' -e 'BENCH FAIL' "$log")"
+        printf '%-16s FAIL  %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' "$log")"
     fi
     grep '^FIGURE ' "$log" | sed 's/^/    /'
 done
