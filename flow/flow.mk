@@ -1,0 +1,99 @@
+# FLOW SETTINGS
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nunatak_fw/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nunatak_fw/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/nunatak_fw/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_SCRIPTS = $(CURDIR)/flow/scripts
+FLOW_MODES = func shift capture bist
+
+# Runs are repeatable only at a fixed thread count.
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+
+# An SDC name that matches nothing is only a warning in OpenSTA, so a stage
+# fails when its log holds one.
+define flow_stage
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+	@if grep -n "STA-036[0-9]" $(FLOW_LOGS)/$(2).log; then echo "$(2): a constraint matches nothing"; rm -f $@; exit 1; fi
+endef
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and of the previous stage's
+# stamp. It is rewritten only when that hash changes, so a stage is redone
+# when the content of its inputs changes, not their dates.
+define flow_stamp
+$(FLOW_STAMPS)/$(1).hash: $(3) flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc) constraints/clocks_and_ports.tcl
+FLOW_COMMON = flow/config.mk flow/scripts/stage.tcl $(FLOW_CONSTRAINTS)
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/config.mk flow/scripts/synth_bank_registers.tcl constraints/flow.sdc,))
+$(eval $(call flow_stamp,floorplan,flow/scripts/floorplan.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/synth.hash))
+$(eval $(call flow_stamp,scan,flow/scripts/scan_replace.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/floorplan.hash))
+$(eval $(call flow_stamp,power_grid,flow/scripts/power_grid.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/scan.hash))
+$(eval $(call flow_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/power_grid.hash))
+$(eval $(call flow_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_place.hash))
+$(eval $(call flow_stamp,timing,flow/scripts/report_timing.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
+
+# SYNTHESIS
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.hash
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash | $(FLOW_RESULTS)/1_2_yosys.v
+	$(call flow_stage,floorplan,2_1_floorplan)
+
+$(FLOW_RESULTS)/2_2_scan.odb: $(FLOW_STAMPS)/scan.hash | $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(call flow_stage,scan_replace,2_2_scan)
+
+$(FLOW_RESULTS)/2_3_power_grid.odb: $(FLOW_STAMPS)/power_grid.hash | $(FLOW_RESULTS)/2_2_scan.odb
+	$(call flow_stage,power_grid,2_3_power_grid)
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.hash | $(FLOW_RESULTS)/2_3_power_grid.odb
+	$(call flow_stage,global_place,3_3_place_gp)
+
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_STAMPS)/detail_place.hash | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call flow_stage,detail_place,3_5_place_dp)
+
+# PLACED TIMING
+$(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(call flow_stage,report_timing,3_timing_$*,TIMING_MODE=$* TIMING_DATABASE=3_5_place_dp.odb)
+
+# PICTURE
+# The picture is cut to a 32-colour palette, so it stays small enough to commit.
+$(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_image.tcl | $(FLOW_RESULTS)/3_5_place_dp.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=3_image IMAGE_FILE=$@
+	convert $@ -colors 32 +dither PNG8:$@
+
+# TARGETS
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-image flow-timing flow-check-fails flow-force
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
+flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
+flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
+flow-power-grid: $(FLOW_RESULTS)/2_3_power_grid.odb
+flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: $(FLOW_RESULTS)/3_5_place_dp.odb
+flow-image: $(FLOW_WORK)/placed.png
+flow-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_5_place_dp_$(mode).summary)
+	@cat $^
+flow-force:
+
+# The floorplan check must fail on settings that break one of its rules.
+flow-check-fails: $(FLOW_RESULTS)/3_5_place_dp.odb
+	@if python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_5_place_dp.odb \
+	    --config flow/config.mk --config tests/cases/check_floorplan_metal1.mk; then \
+	  echo "check_floorplan.py passed settings with signals on Metal1"; exit 1; \
+	else echo "check_floorplan.py failed on signals allowed on Metal1, as it must"; fi
+
+# PROJECT TARGETS
+PLACED_ODB := $(FLOW_RESULTS)/3_5_place_dp.odb
+.PHONY: place
+place: flow-place

@@ -1,0 +1,32 @@
+source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
+set ::clock_tree_built 1
+open_stage 5_1_grt.odb
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# DETAILED ROUTE
+# A run that has not converged by the last iteration stops there and leaves
+# its markers in the report, rather than running on.
+set iterations 64
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+}
+set route_options [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+# Long nets that the router changed can break the antenna rule again, so the
+# diode repair and the router alternate a few times.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$route_options
+}
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
+
+write_db $::env(RESULTS_DIR)/5_2_route.odb

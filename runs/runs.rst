@@ -1,0 +1,153 @@
+Runs
+====
+
+Each placement run went from synthesis to detailed placement on the whole
+design and was timed at the slow corner with the functional constraints,
+ideal clocks, 5% OCV and setup uncertainty. Hold is the worst of the slow and
+fast corners, and only indicative before the clock tree. No run has reached
+global routing yet, so there is no overflow or DRC count. Area is the placed
+standard-cell area, recorded from P6 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Label
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - S1
+     - scan-swap-master
+     - scan replacement, refused
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - G1
+     - metal5-in-core-grid
+     - power grid, PDN-0179
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - P1
+     - repair-design-only
+     - detailed placement
+     - -11.402
+     - -3794.9
+     - -0.072
+     - not routed
+     - not routed
+     - not recorded
+   * - P2
+     - timing-driven
+     - detailed placement
+     - -0.225
+     - -1.169
+     - -0.416
+     - not routed
+     - not routed
+     - not recorded
+   * - P3
+     - capture-fences
+     - global placement
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+   * - P4
+     - capture-under-pins
+     - detailed placement
+     - -0.887
+     - -3.094
+     - -0.341
+     - not routed
+     - not routed
+     - not recorded
+   * - P5
+     - capture-unbuffered
+     - detailed placement
+     - -0.887
+     - -1.010
+     - -0.340
+     - not routed
+     - not routed
+     - not recorded
+   * - P6
+     - rtl-update
+     - detailed placement
+     - -0.057
+     - -0.179
+     - -0.324
+     - not routed
+     - not routed
+     - 827,932
+   * - P7
+     - second-repair-design
+     - detailed placement
+     - -0.057
+     - -0.294
+     - -0.324
+     - not routed
+     - not routed
+     - 830,533
+   * - P8
+     - grouped-sram-ties
+     - detailed placement
+     - -0.044
+     - -0.145
+     - -0.242
+     - not routed
+     - not routed
+     - 814,355
+   * - P9
+     - single-repair-design
+     - detailed placement
+     - -0.044
+     - -0.145
+     - -0.242
+     - not routed
+     - not routed
+     - 814,332
+   * - P10
+     - later-rtl
+     - detailed placement
+     - -0.316
+     - -5.638
+     - -0.278
+     - not routed
+     - not routed
+     - 813,762
+   * - P11
+     - bank-registers-kept
+     - detailed placement
+     - -0.058
+     - -0.266
+     - -0.591
+     - not routed
+     - not routed
+     - 797,652
+   * - P12
+     - repair-after-legalizing
+     - detailed placement
+     - -0.058
+     - -0.266
+     - -0.591
+     - not routed
+     - not routed
+     - 797,717
+
+Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
+``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
+``placement_repair.rst`` and ``capture_registers.rst``, P6 to P12 in
+``placement_current.rst``.

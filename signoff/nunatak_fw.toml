@@ -1,0 +1,121 @@
+include = "signoff/nunatak_fw.limits.toml"
+design = "design.json"
+
+[vars]
+stage = "6_final"                  # -D stage=3_5_place_dp judges the placed database
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/nunatak_fw/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/nunatak_fw/base/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/nunatak_fw/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_fault_model.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# SUPPLY TAPS
+# Five taps per rail on each of the north and south edges, as the power grid
+# stage writes them. They follow the die until the outline is frozen, and the
+# floorplan check compares them with the pins.
+[power]
+sources.VDD = [
+  ["TopMetal1", 280.35, 5.00],
+  ["TopMetal1", 280.35, 1908.94],
+  ["TopMetal1", 854.55, 5.00],
+  ["TopMetal1", 854.55, 1908.94],
+  ["TopMetal1", 1428.75, 5.00],
+  ["TopMetal1", 1428.75, 1908.94],
+  ["TopMetal1", 2002.95, 5.00],
+  ["TopMetal1", 2002.95, 1908.94],
+  ["TopMetal1", 2577.15, 5.00],
+  ["TopMetal1", 2577.15, 1908.94],
+]
+sources.VSS = [
+  ["TopMetal1", 293.83, 5.00],
+  ["TopMetal1", 293.83, 1908.94],
+  ["TopMetal1", 868.03, 5.00],
+  ["TopMetal1", 868.03, 1908.94],
+  ["TopMetal1", 1442.23, 5.00],
+  ["TopMetal1", 1442.23, 1908.94],
+  ["TopMetal1", 2016.43, 5.00],
+  ["TopMetal1", 2016.43, 1908.94],
+  ["TopMetal1", 2590.63, 5.00],
+  ["TopMetal1", 2590.63, 1908.94],
+]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis, and the chains are stitched from placement. Until then the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_csr.acknowledge_level", "u_tap.bist_mode", "u_mbist.bist_done"]
+reason = "register-port request and acknowledge levels, BIST mode into clk and BIST done into tap_tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_write_data", "u_reg_port.request_write"]
+reason = "held by the register port while its request level is high, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.acknowledge_read_data"]
+reason = "held by the core while its acknowledge level is high, and sampled by the register port only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_rule[*].u_bank.bist_fail", "g_conn[*].u_bank.bist_fail"]
+reason = "sticky fail flags, stable once BIST is done, which the TAP captures into MBIST_STATUS only after it sees the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST resets the TAP controller, IR and mode registers directly, as IEEE 1149.1 allows, and the tester releases it with TCK stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers pass the reset pin straight to the registers, so the tester controls every reset and holds it inactive through capture"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/cases/fault_bist_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_status_order.patch"
+fails = "bench"
+
+[[fault]]
+name = "fifo_reset"
+patch = "tests/cases/fault_fifo_reset.patch"
+command = "bash scripts/xcheck.sh"
+says = "xcheck rtl: FAIL"
