@@ -47,6 +47,12 @@ module fw_meter #(
   logic [19:0] level_selected;
   logic [19:0] burst_selected;
   logic [20:0] charged_level;
+  logic [20:0] level_wide;
+  logic [20:0] length_wide;
+  logic [20:0] burst_inverse;
+  logic [20:0] partial_sum;
+  logic [20:0] partial_carry;
+  logic [21:0] burst_check;
   logic        over_burst;
   logic        within_burst;
 
@@ -60,7 +66,17 @@ module fw_meter #(
   end
 
   assign charged_level = {1'b0, level_selected} + {5'b0, frame_length};
-  assign over_burst = charged_level > {1'b0, burst_selected};
+
+  // Burst check in one carry chain: level + length > burst exactly when
+  // level + length + ~burst carries into bit 21, and a carry-save layer folds
+  // the three operands to two, so the compare does not wait for the sum.
+  assign level_wide = {1'b0, level_selected};
+  assign length_wide = {5'b0, frame_length};
+  assign burst_inverse = ~{1'b0, burst_selected};
+  assign partial_sum = level_wide ^ length_wide ^ burst_inverse;
+  assign partial_carry = (level_wide & length_wide) | (level_wide & burst_inverse) | (length_wide & burst_inverse);
+  assign burst_check = {1'b0, partial_sum} + {partial_carry, 1'b0};
+  assign over_burst = burst_check[21];
   assign exceeded = charge_request && over_burst;
   assign within_burst = !over_burst;
 
@@ -117,10 +133,12 @@ module fw_meter #(
     assign drained = difference[20] ? '0 : difference[19:0];
 
     // Charges come only in phase-0 cycles and drains only in phase-1 cycles,
-    // so the phase alone picks the new level and the gate enable stays short.
+    // so the phase alone picks the new level. The gate opens for every charge
+    // from registered selects, and a refused charge writes the old level back,
+    // because the burst check is too late for a clock gate's enable.
     fw_clock_gate u_level_gate (
       .clk         (clk),
-      .enable      (drain || (charge_select[i] && within_burst)),
+      .enable      (drain || charge_select[i]),
       .test_enable (scan_en),
       .gated_clk   (level_clk)
     );
@@ -128,8 +146,10 @@ module fw_meter #(
     always_ff @(posedge level_clk or negedge rst_n) begin
       if (!rst_n) begin
         level_q <= '0;
-      end else begin
-        level_q <= slot_phase ? drained : charged_level[19:0];
+      end else if (slot_phase) begin
+        level_q <= drained;
+      end else if (within_burst) begin
+        level_q <= charged_level[19:0];
       end
     end
   end
