@@ -22,15 +22,15 @@ lint:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-flow early check-floorplan
+ci: ci-function ci-flow early check-floorplan flow-check-fails
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci_function
 
 ci-flow: place
 
 early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j 8 --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)

@@ -32,10 +32,10 @@ software workaround.
      - The write edge stays odd and the record holds (W - 3) / 2 entries.
        The reserve stage goes on the merge and meter side, and the merge
        result gates the insert at W.
-     - Murphi pipeline model at the chosen depth. Bench run ``flows``: a
+     - Murphi pipeline model at the chosen depth. Bench run ``flow``: a
        new flow at full rate in both directions, one insert then hits, no
        duplicate entry.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - DR-2
      - A drained level registered from the old level drops a charge
        written on the same edge. At level 1,000, a charge of 64 and a
@@ -43,9 +43,9 @@ software workaround.
        passes up to three times its rate.
      - medium
      - Ticks take effect only in the slot cycle that has no meter write.
-     - Bench run ``meters``: back-to-back frames on one meter, ticks in
+     - Bench run ``meter``: back-to-back frames on one meter, ticks in
        both slot phases, levels against the reference model.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - DR-3
      - A rule table is direct-mapped, so two rules whose indices agree
        cannot both stand in one table. Of 512 random rules offered
@@ -55,10 +55,10 @@ software workaround.
        table. The specification states the table as 512 words and derives
        the usable fill, and software reads a word before it commits a rule
        there.
-     - Bench run ``rules``: two rules with one index in one table, outcome
+     - Bench run ``rule_load``: two rules with one index in one table, outcome
        as the Interface note states. Fill derived in the Specification,
        section Rule tables.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - DR-4
      - BIST mode set at any phase of clk changes A_BIST_EN within one
        cycle of sweep reads and write-backs, which the macro forbids. The
@@ -68,9 +68,9 @@ software workaround.
      - BIST mode is synchronized, traffic, sweep and register access are
        drained, and a clk-domain register switches A_BIST_EN with A_MEN and
        A_BIST_MEN at 0 for a cycle on each side. The exit is the reverse.
-     - Bench run ``bist``: entry and exit in mid-traffic. Assertion in the
-       testbench on every macro's pins around each A_BIST_EN change.
-     - fixed in the specification; test planned
+     - Bench run ``tap_bist``: entry and exit in mid-traffic. Assertion in the
+       SRAM wrapper on every macro's pins around each A_BIST_EN change.
+     - fixed; test passes on RTL
    * - DR-5
      - A TAP reset during March C- returns to traffic with all-ones words
        in buckets 0 to 255. They read as valid entries and full buckets,
@@ -78,9 +78,9 @@ software workaround.
      - medium
      - Every exit from BIST runs the init sweep with ``key_ready`` low and
        sets the sticky ``TABLES_CLEARED`` bit.
-     - Bench run ``reset_tap``: ``tap_trst_n`` asserted mid-BIST, then
+     - Bench run ``bist_trst``: ``tap_trst_n`` asserted mid-BIST, then
        traffic. Every table word reads zero and the bit is set.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - DR-6
      - A register-port connection write or a sweep clear lands between a
        key's read and its write-back. The key's write, or a younger key
@@ -90,9 +90,9 @@ software workaround.
      - Every writer of a bucket (key, sweep, register access) reads, is
        patched from the record, writes at W and enters the record.
      - Both Murphi models include sweep and register accesses. Bench run
-       ``regport``: a register write and a sweep clear against a key in
-       flight on the same bucket.
-     - fixed in the specification; test planned
+       ``flow``: a register write against keys in flight on the same
+       bucket. Bench run ``ageing``: sweep clears against keys in flight.
+     - fixed; test passes on RTL
    * - DR-7
      - ``rst_n`` alone between parts 2 and 3 of a staged rule write clears
        the staging register, and the held part-3 request then commits a
@@ -102,7 +102,7 @@ software workaround.
        flagged, and a sticky core-reset bit.
      - Bench run ``reset_core``: ``rst_n`` pulsed alone between the third
        and fourth write of a rule, then traffic and a read-back.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - DR-8
      - With an SRAM clock offset of 0.5 ns, data changes 0.83 ns after the
        SRAM edge at the slow corner against a hold of 1.04 to 1.10 ns
@@ -113,7 +113,7 @@ software workaround.
        measured at every SRAM clock pin against its launching registers.
      - SRAM clock offset script on the routed database. Sign-off hold
        slack at both corners. Hold-buffer area script.
-     - fixed in the specification; test planned
+     - fixed in the specification; open until the clock tree stage
    * - R2-1
      - The verdict for a connection hit was undefined. A reply of a
        tracked flow that matches no rule took the default action, so with
@@ -122,9 +122,9 @@ software workaround.
      - high
      - An explicit deny rule wins, a live connection turns a rule miss
        into permit, and otherwise the default action applies.
-     - Bench run ``flows``: replies of tracked flows under a default of
+     - Bench run ``flow``: replies of tracked flows under a default of
        deny, and a deny rule installed over a live connection.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - R2-2
      - Neither scan nor BIST tests the SRAMs' functional input nets. Scan
        cannot observe through the macros, and BIST drives the A_BIST pins,
@@ -135,8 +135,8 @@ software workaround.
        data and its complement to every table word through the register
        port, reads all back, and exercises one refresh per connection
        bank.
-     - Bench run ``table_pattern`` on RTL, repeated on the final netlist.
-     - fixed in the specification; test planned
+     - Bench run ``bist_trst`` (its last phase) on RTL, repeated on the final netlist.
+     - fixed; the bench subset passes on RTL, the full pattern is for the tester
    * - R2-3
      - Polling ``MBIST_STATUS`` aborted the run, because loading any
        instruction other than ``MBIST_RUN`` cleared BIST mode. The status
@@ -144,9 +144,9 @@ software workaround.
      - high
      - BIST mode stays set while ``MBIST_RUN`` or ``MBIST_STATUS`` is the
        current instruction.
-     - Bench run ``bist``: status polled during the run, run completes and
+     - Bench run ``tap_bist``: status polled during the run, run completes and
        all sixteen flags are read. Final-netlist BIST run.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - R2-4
      - With the reserve stage, the tracker decides before the merge result
        is known. For a key that a rule denies while the default is permit
@@ -155,9 +155,9 @@ software workaround.
      - medium
      - The registered merge result cancels the insert in the record as well
        as at the write enable. This applies without the reserve stage too.
-     - Murphi pipeline model. Bench run ``flows``: a denied new flow
+     - Murphi pipeline model. Bench run ``flow``: a denied new flow
        followed at once by its reply.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - R2-5
      - The TAP ignored the first two TCK edges after ``tap_trst_n`` was
        released, because the reset passed a release synchronizer. A tester
@@ -166,9 +166,9 @@ software workaround.
      - medium
      - The controller and IR are reset directly by ``tap_trst_n``, and TMS
        is held high at the release, as IEEE 1149.1 requires.
-     - Bench run ``reset_tap``: TMS low on the first TCK edge after the
+     - Bench run ``reset_reg_tap``: TMS low on the first TCK edge after the
        release, then an IDCODE read.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
    * - R2-6
      - A connection entry read as four 32-bit parts came from four table
        reads, so a key that refreshed or replaced the entry between them
@@ -176,9 +176,9 @@ software workaround.
      - medium
      - A read of part 0 captures all 128 bits in a holding register, and
        parts 1 to 3 come from it.
-     - Bench run ``regport``: entries read while keys refresh and replace
+     - Bench run ``rule_load``: entries read while keys refresh and replace
        them, each read one whole entry.
-     - fixed in the specification; test planned
+     - fixed; test passes on RTL
 
 Two budget notes were recorded without a fault. The capture flip-flop's
 setup on the SRAM read path takes about a third of a nanosecond, which the

@@ -1,6 +1,12 @@
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 open_stage 2_3_power_grid.odb
 
+# KEPT BUFFER INPUTS
+# The nets into the two kept kit buffers are kept as well. Timing-driven
+# placement otherwise tries to buffer them and stops on the kept load
+# (RSZ-3006). Scan replacement, which reconnects the registers, runs before.
+set_dont_touch [get_nets -of_objects [get_pins {u_tap.u_test_mode_buf/A u_mbist.u_bist_en_buf/A}]]
+
 # PORT BUFFERS
 buffer_ports
 
