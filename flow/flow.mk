@@ -40,6 +40,7 @@ $(eval $(call flow_stamp,scan,flow/scripts/scan_replace.tcl $(FLOW_COMMON),$(FLO
 $(eval $(call flow_stamp,power_grid,flow/scripts/power_grid.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/scan.hash))
 $(eval $(call flow_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/power_grid.hash))
 $(eval $(call flow_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_place.hash))
+$(eval $(call flow_stamp,scan_stitch,flow/scripts/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
 $(eval $(call flow_stamp,timing,flow/scripts/report_timing.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
 
 # SYNTHESIS
@@ -62,6 +63,13 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.hash | $(FLOW_RESU
 
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_STAMPS)/detail_place.hash | $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(call flow_stage,detail_place,3_5_place_dp)
+
+# SCAN CHAINS
+$(FLOW_RESULTS)/3_6_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(call flow_stage,scan_stitch,3_6_scan_stitch)
+
+runs/chain_report.txt: $(FLOW_RESULTS)/3_6_scan_stitch.odb scripts/chain_report.py
+	python3 scripts/chain_report.py $(FLOW_RESULTS)/3_6_scan_stitch.odb
 
 # PLACED TIMING
 $(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
@@ -94,6 +102,6 @@ flow-check-fails: $(FLOW_RESULTS)/3_5_place_dp.odb
 	else echo "check_floorplan.py failed on signals allowed on Metal1, as it must"; fi
 
 # PROJECT TARGETS
-PLACED_ODB := $(FLOW_RESULTS)/3_5_place_dp.odb
+PLACED_ODB := $(FLOW_RESULTS)/3_6_scan_stitch.odb
 .PHONY: place
-place: flow-place
+place: flow-place $(FLOW_RESULTS)/3_6_scan_stitch.odb

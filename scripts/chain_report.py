@@ -168,8 +168,9 @@ def main():
         "the capturing edge. It adds no shift cycle: a bit reaches scan_out one cycle per",
         "flop after it is applied at scan_in.",
         "",
-        f"{'Chain':<6}{'Flops':>6}{'Latches':>9}{'Shift cycles':>14}{'Inverted':>10}  {'First element':<52}Last element",
     ]
+    header = f"{'Chain':<6}{'Flops':>6}{'Latches':>9}{'Shift cycles':>14}{'Inverted':>10}  {'First element':<52}Last element"
+    lines.append(header)
     latch_rows = []
     for index, (elements, inversions) in enumerate(chains):
         latches = [element for element in elements if element[1] == "latch"]
@@ -181,10 +182,12 @@ def main():
             if kind == "flop":
                 bit += 1
             else:
-                latch_rows.append((index, position + 1, bit, name, domain, elements[position - 1][0], elements[position + 1][0]))
+                before = elements[position - 1][0] if position > 0 else "-"
+                after = elements[position + 1][0] if position + 1 < len(elements) else "-"
+                latch_rows.append((index, position + 1, bit, name, domain, before, after))
     lines.append("")
     lines.append(f"{sum(lengths)} of {len(scan_flops)} scan flops on {CHAINS} chains, lengths {min(lengths)} to {max(lengths)} "
-                 f"(spread {spread:.2f}%), {len(latch_rows)} lockup latches.")
+                 f"(spread {spread:.2f}%), {len(latch_rows)} lockup latch{'' if len(latch_rows) == 1 else 'es'}.")
     lines.append("")
     lines.append("Lockup latches")
     lines.append("")
@@ -203,6 +206,13 @@ def main():
     lines.append("")
     lines.append("Checks")
     lines.append("")
+    lines.append("Each chain was traced back from scan_out through buffers, inverters, scan flops (the")
+    lines.append("instances with an SCD pin) and sg13g2_dllrq_1 lockup latches to its scan_in. Checked:")
+    lines.append("every scan flop on exactly one chain, nothing else on the path, a lockup latch of the")
+    lines.append("launching clock at every change of clock domain and nowhere else, no chain ending on a")
+    lines.append("synchronizer's first stage, and lengths within 2%. Shift timing is left to static")
+    lines.append("timing in shift mode, and shifting itself to scripts/scan_shift.sh.")
+    lines.append("")
     for problem in problems:
         lines.append(f"FAIL  {problem}")
     lines.append("All chains pass." if not problems else f"{len(problems)} problems.")
@@ -210,8 +220,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    header_end = lines.index("Lockup latches")
-    print("\n".join(lines[9:header_end + 3 + len(latch_rows)]))
+    latch_table = lines.index("Lockup latches")
+    print("\n".join(lines[lines.index(header):latch_table + 3 + len(latch_rows)]))
     for problem in problems:
         print(f"FAIL  {problem}")
     print(f"chain report: {'PASS' if not problems else 'FAIL'}, written to {args.output}")

@@ -96,7 +96,6 @@ fi
 
 # RUN
 LOG="$OUT/scan_shift.log"
-# shellcheck disable=SC2086
 timeout "${MINUTES}m" "$OUT/obj/scan_shift" +verilator+seed+7 +verilator+rand+reset+2 $ARGUMENTS > "$LOG" 2>&1
 code=$?
 [ "$code" -eq 124 ] && fail "time-out after $MINUTES minutes, see $LOG"

@@ -67,6 +67,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched from placement. Until then the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes from the reg_clk part to the clk part"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -119,3 +124,17 @@ name = "fifo_reset"
 patch = "tests/cases/fault_fifo_reset.patch"
 command = "bash scripts/xcheck.sh"
 says = "xcheck rtl: FAIL"
+
+[[fault]]
+name = "scan_length_off"
+build = "awk -f tests/cases/scan_shift_length_off.awk runs/chain_report.txt > build/scan_length_off.txt && mv build/scan_length_off.txt runs/chain_report.txt"
+command = "bash scripts/scan_shift.sh"
+says = "7 passed, 1 failed"
+needs = ["build/flow/results/ihp-sg13g2/nunatak_fw/base/3_6_scan_stitch.odb"]
+
+[[fault]]
+name = "scan_broken_si"
+build = "openroad -exit -no_splash tests/cases/scan_broken_si.tcl"
+command = "bash scripts/scan_shift.sh"
+says = "7 passed, 1 failed"
+needs = ["build/flow/results/ihp-sg13g2/nunatak_fw/base/3_6_scan_stitch.odb"]

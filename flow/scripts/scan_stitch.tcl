@@ -541,7 +541,7 @@ set spread [expr {100.0 * ($longest - $shortest) / max(1, $longest)}]
 if {$spread > 2.0} {
   lappend problems [format "chain lengths %d to %d differ by %.2f%%, over 2%%" $shortest $longest $spread]
 }
-puts $report [format "Chains hold %d of %d scan flops, lengths %d to %d (spread %.2f%%), %d lockup latches." \
+puts $report [format "Chains hold %d of %d scan flops, lengths %d to %d (spread %.2f%%), lockup latches: %d." \
   [dict size $visited] $flop_count $shortest $longest $spread [llength $latches]]
 foreach latch $latches {
   lassign $latch latch_name chain domain launch capture
