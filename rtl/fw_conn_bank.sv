@@ -149,17 +149,35 @@ module fw_conn_bank (
   end
 
   // BIST COMPARE
-  logic [1:0] mismatch;
+  // The capture registers spread along the macro's whole pin edge, so the
+  // compare is registered per byte first and gathered a cycle later.
+  logic [15:0] byte_mismatch;
+  logic        check_gathered;
+  logic [1:0]  mismatch;
 
-  assign mismatch[0] = read_entry[63:0] != {64{expect_capture}};
-  assign mismatch[1] = read_entry[127:64] != {64{expect_capture}};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_mismatch <= '0;
+      check_gathered <= 1'b0;
+    end else begin
+      check_gathered <= check_capture;
+      if (check_capture) begin
+        for (int index = 0; index < 16; index++) begin
+          byte_mismatch[index] <= read_entry[8 * index +: 8] != {8{expect_capture}};
+        end
+      end
+    end
+  end
+
+  assign mismatch[0] = |byte_mismatch[7:0];
+  assign mismatch[1] = |byte_mismatch[15:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (collar_clear) begin
       bist_fail <= '0;
-    end else if (check_capture) begin
+    end else if (check_gathered) begin
       bist_fail <= bist_fail | mismatch;
     end
   end

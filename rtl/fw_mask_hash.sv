@@ -83,21 +83,26 @@ module fw_mask_hash (
 
   // CANONICAL TUPLE
   logic            swapped;
+  logic [103:0]    tuple_straight;
+  logic [103:0]    tuple_reversed;
   logic [103:0]    tuple_next;
   logic [1:0][8:0] bucket_next;
 
   assign swapped = {source_address, source_port} > {destination_address, destination_port};
+  assign tuple_straight = {source_address, destination_address, source_port, destination_port, protocol};
+  assign tuple_reversed = {destination_address, source_address, destination_port, source_port, protocol};
+  assign tuple_next = swapped ? tuple_reversed : tuple_straight;
 
-  always_comb begin
-    if (swapped) begin
-      tuple_next = {destination_address, source_address, destination_port, source_port, protocol};
-    end else begin
-      tuple_next = {source_address, destination_address, source_port, destination_port, protocol};
-    end
+  // Both orders are hashed while the 48-bit compare settles, and the compare
+  // only picks the result, so the fold does not wait for it.
+  for (genvar s = 0; s < 2; s++) begin : g_bucket
+    logic [8:0] bucket_straight;
+    logic [8:0] bucket_reversed;
+
+    assign bucket_straight = tuple_fold(tuple_straight, s);
+    assign bucket_reversed = tuple_fold(tuple_reversed, s);
+    assign bucket_next[s] = swapped ? bucket_reversed : bucket_straight;
   end
-
-  assign bucket_next[0] = tuple_fold(tuple_next, 0);
-  assign bucket_next[1] = tuple_fold(tuple_next, 1);
 
   // E1 REGISTERS
   // Loaded only for an accepted key, so a mask written while the key is in

@@ -51,15 +51,15 @@ module fw_mbist (
   } bist_state_t;
 
   bist_state_t state;
-  logic [1:0]  guard;
+  logic [2:0]  guard;
   logic        guard_done;
   logic        exiting;
   logic        abort;
 
-  // Every guard state lasts four cycles. That covers the collar's register
-  // stage on each side of an A_BIST_EN change, and the four cycles from the
+  // Every guard state lasts eight cycles. That covers the collar's register
+  // stage on each side of an A_BIST_EN change, and the five cycles from the
   // last broadcast read to its fail flag.
-  assign guard_done = (guard == 2'd3);
+  assign guard_done = (guard == 3'd7);
   assign exiting = (state == STOP) || (state == LEAVE) || (state == SWEEP_START) || (state == SWEEP);
   assign abort = !bist_mode && (state != OFF) && !exiting;
 
@@ -105,13 +105,13 @@ module fw_mbist (
             end
           end
           SETTLE: begin
-            guard <= guard + 2'd1;
+            guard <= guard + 3'd1;
             if (guard_done) begin
               state <= ENTER;
             end
           end
           ENTER: begin
-            guard <= guard + 2'd1;
+            guard <= guard + 3'd1;
             if (guard_done) begin
               state <= RUN;
               element <= '0;
@@ -135,7 +135,7 @@ module fw_mbist (
             end
           end
           FLUSH: begin
-            guard <= guard + 2'd1;
+            guard <= guard + 3'd1;
             if (guard_done) begin
               state <= DONE;
             end
@@ -143,13 +143,13 @@ module fw_mbist (
           DONE: begin
           end
           STOP: begin
-            guard <= guard + 2'd1;
+            guard <= guard + 3'd1;
             if (guard_done) begin
               state <= LEAVE;
             end
           end
           LEAVE: begin
-            guard <= guard + 2'd1;
+            guard <= guard + 3'd1;
             if (guard_done) begin
               state <= SWEEP_START;
             end

@@ -184,14 +184,33 @@ module fw_rule_bank #(
   assign access_read_data = captured;
 
   // BIST COMPARE
+  // The capture registers spread along the macro's whole pin edge, so the
+  // compare is registered per byte first and gathered a cycle later.
+  logic [15:0] byte_mismatch;
+  logic        check_gathered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_mismatch <= '0;
+      check_gathered <= 1'b0;
+    end else begin
+      check_gathered <= check_now;
+      if (check_now) begin
+        for (int index = 0; index < 16; index++) begin
+          byte_mismatch[index] <= captured[8 * index +: 8] != {8{expected_now}};
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (bist_clear) begin
       bist_fail <= '0;
-    end else if (check_now) begin
-      bist_fail[0] <= bist_fail[0] || (captured[63:0] != {64{expected_now}});
-      bist_fail[1] <= bist_fail[1] || (captured[127:64] != {64{expected_now}});
+    end else if (check_gathered) begin
+      bist_fail[0] <= bist_fail[0] || (|byte_mismatch[7:0]);
+      bist_fail[1] <= bist_fail[1] || (|byte_mismatch[15:8]);
     end
   end
 
