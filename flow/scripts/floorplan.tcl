@@ -90,6 +90,14 @@ puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# The tool snaps the core to whole rows and sites, so the tiles are laid out
+# from the core it made rather than from the requested one.
+set core_box [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core_box xMin]]
+set core_y0 [ord::dbu_to_microns [$core_box yMin]]
+set core_x1 [ord::dbu_to_microns [$core_box xMax]]
+set core_rows [expr {int(floor(([ord::dbu_to_microns [$core_box yMax]] - $core_y0) / $row_height + 1e-6))}]
+
 # ROUTING TRACKS
 # Metal1 to Metal5 follow the cell grid (0.48 um sites, 0.42 um row tracks),
 # which the platform's own track pattern misses.
@@ -123,9 +131,6 @@ if {$channel_rows < 12} {
   error "channels of $channel_rows rows leave no room for the read capture registers"
 }
 
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
 set east_x [expr {$core_x1 - $sram_width}]
 set west_x [expr {$east_x - $column_gap - $sram_width}]
 set west_x [expr {floor($west_x / $site_width) * $site_width}]

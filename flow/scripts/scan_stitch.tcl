@@ -1,6 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 open_stage 3_5_place_dp.odb
 
+# The nets into the two kept kit buffers are released while the chains are
+# stitched through their drivers, and kept again before the database is saved.
+set kept_nets [get_nets -of_objects [get_pins {u_tap.u_test_mode_buf/A u_mbist.u_bist_en_buf/A}]]
+unset_dont_touch $kept_nets
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 8
@@ -553,4 +558,5 @@ if {[llength $problems]} {
   error "scan chain check failed:\n[join $problems \n]"
 }
 
+set_dont_touch $kept_nets
 write_db $::env(RESULTS_DIR)/3_6_scan_stitch.odb
