@@ -35,30 +35,8 @@ sdc = ["constraints/bist.sdc"]
 # stage writes them. They follow the die until the outline is frozen, and the
 # floorplan check compares them with the pins.
 [power]
-sources.VDD = [
-  ["TopMetal1", 280.35, 5.00],
-  ["TopMetal1", 280.35, 1908.94],
-  ["TopMetal1", 854.55, 5.00],
-  ["TopMetal1", 854.55, 1908.94],
-  ["TopMetal1", 1428.75, 5.00],
-  ["TopMetal1", 1428.75, 1908.94],
-  ["TopMetal1", 2002.95, 5.00],
-  ["TopMetal1", 2002.95, 1908.94],
-  ["TopMetal1", 2577.15, 5.00],
-  ["TopMetal1", 2577.15, 1908.94],
-]
-sources.VSS = [
-  ["TopMetal1", 293.83, 5.00],
-  ["TopMetal1", 293.83, 1908.94],
-  ["TopMetal1", 868.03, 5.00],
-  ["TopMetal1", 868.03, 1908.94],
-  ["TopMetal1", 1442.23, 5.00],
-  ["TopMetal1", 1442.23, 1908.94],
-  ["TopMetal1", 2016.43, 5.00],
-  ["TopMetal1", 2016.43, 1908.94],
-  ["TopMetal1", 2590.63, 5.00],
-  ["TopMetal1", 2590.63, 1908.94],
-]
+sources.VDD = [["TopMetal1", 281.47, 5.00], ["TopMetal1", 281.47, 1916.50], ["TopMetal1", 857.97, 5.00], ["TopMetal1", 857.97, 1916.50], ["TopMetal1", 1434.47, 5.00], ["TopMetal1", 1434.47, 1916.50], ["TopMetal1", 2010.97, 5.00], ["TopMetal1", 2010.97, 1916.50], ["TopMetal1", 2587.47, 5.00], ["TopMetal1", 2587.47, 1916.50]]
+sources.VSS = [["TopMetal1", 295.01, 5.00], ["TopMetal1", 295.01, 1916.50], ["TopMetal1", 871.51, 5.00], ["TopMetal1", 871.51, 1916.50], ["TopMetal1", 1448.01, 5.00], ["TopMetal1", 1448.01, 1916.50], ["TopMetal1", 2024.51, 5.00], ["TopMetal1", 2024.51, 1916.50], ["TopMetal1", 2601.01, 5.00], ["TopMetal1", 2601.01, 1916.50]]
 
 # SCAN
 [[inserted]]
