@@ -146,8 +146,26 @@ standard-cell area, recorded from P6 on.
      - not routed
      - not routed
      - 797,717
+   * - P13
+     - meter-compare-hash-order
+     - detailed placement
+     - -0.365
+     - -0.519
+     - -0.298
+     - not routed
+     - not routed
+     - not recorded
+   * - P14
+     - bist-compare-bytes
+     - scan stitching
+     - -0.031
+     - -0.069
+     - -0.477
+     - not routed
+     - not routed
+     - 831,438
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
 ``placement_repair.rst`` and ``capture_registers.rst``, P6 to P12 in
-``placement_current.rst``.
+``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``.
