@@ -56,6 +56,5 @@ ideal clocks and waits for the SRAM clock advance of the clock tree stage.
 Both runs are at the slow corner with 5% OCV and setup uncertainty, from
 ``make place flow-timing`` on eight threads. The logic cell count of the
 synthesized netlist is 35,466 (the sign-off size check, buffers and ties
-aside), against 32,421 at P12. The meter's refused-charge hold multiplexers,
-the banks' own init sweep registers and the second hash account for most of
-the rise, and ``METERS`` was left at 42.
+aside), against 32,421 at P12. The rise was not split by module, and
+``METERS`` was left at 42.
