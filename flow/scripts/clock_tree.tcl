@@ -44,6 +44,49 @@ clock_tree_synthesis \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# REGISTER PORT CLOCK
+# In shift mode clk and reg_clk come from one tester waveform and are timed
+# together, while the tree builder balances each clock alone. The reg_clk
+# tree is therefore delayed at its root until its registers' mean arrival
+# matches the core clock's at the slow corner, which keeps the crossings
+# between the two out of hold repair.
+estimate_parasitics -placement
+proc mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e9}]
+}
+proc delay_root {port name master} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
+puts [format "reg_clk arrives %.3f ns before clk at the slow corner" $gap]
+set added 0
+foreach {master step} {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.08} {
+  while {$gap > $step && $added < 40} {
+    delay_root reg_clk reg_clk_delay_$added [$db findMaster $master]
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
+  }
+}
+puts [format "reg_clk arrives %.3f ns before clk with %d delay cells" $gap $added]
+
 # SRAM CLOCK BRANCH
 # A balanced tree from the clock pin: a trunk to the east edge of the logic
 # field, a spine there that splits twice to the four channel mouths, a run
@@ -224,34 +267,41 @@ check_placement -verbose
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with
-# the tree marked as built. Setup is repaired in the functional mode, since
-# the implementation constraints leave scan enable free, and its paths into
-# the register port, which no mode times, would take over the repair. Hold
-# is repaired with the implementation constraints, which see the scan paths,
-# and again with the shift constraints, where clk and reg_clk are timed
-# together.
+# the tree marked as built. Setup is repaired in the functional mode: the
+# implementation constraints leave scan enable free, and its paths into the
+# register port, which no mode times, would take over the repair. Hold is
+# repaired with scan enable and BIST enable set free, and then with the shift
+# constraints. Test mode stays held: every mode holds it, and left free it
+# times the TAP register through the reset bypass into both domains, where
+# the repair stops at its do-not-touch buffer. A second read of constraints
+# keeps the first one's case analysis and exceptions, so those that differ
+# are taken off by hand.
 set ::clock_tree_built 1
-proc read_mode {mode} {
-  read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
 proc report_mode {mode} {
   puts [format "After repair, %s constraints: setup %.3f ns (TNS %.3f), hold %.3f ns at slow, %.3f ns at fast" $mode \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
-read_mode func
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 report_mode func
 
-read_mode flow
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 report_mode flow
 
-read_mode shift
+foreach {launch capture} {clk reg_clk reg_clk clk} {
+  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
+  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 report_mode shift
 
@@ -261,10 +311,11 @@ check_placement -verbose
 
 # SUPPLY PINS OF NEW CELLS
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "Clock tree: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
-
 write_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# The grid check comes after the database is written, so that a failing
+# check leaves it for inspection. The stage still fails.
+check_power_grid -net VDD
+check_power_grid -net VSS

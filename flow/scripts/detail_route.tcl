@@ -22,8 +22,13 @@ detailed_route {*}$route_options
 # ANTENNAS
 # Long nets that the router changed can break the antenna rule again, so the
 # diode repair and the router alternate a few times.
+# The SRAMs are routed as plain cells while diodes go in, for the reason
+# given in the global route stage.
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  $sram_master setType CORE
   repair_antennas sg13g2_antennanp -iterations 1
+  $sram_master setType BLOCK
   detailed_route {*}$route_options
 }
 global_connect

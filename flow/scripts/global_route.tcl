@@ -4,29 +4,45 @@ open_stage 4_1_cts.odb func
 set_propagated_clock [all_clocks]
 
 # LAYERS
-# Signals and clocks route on Metal2 to Metal5. Metal2 carries the cell pin
-# escapes and Metal3 most local wiring, so their capacity is cut the most,
-# which spreads the global routes and shortens detailed routing.
+# Signals and clocks route on Metal2 to Metal5. Metal2 and Metal3 carry the
+# pin escapes and most local wiring, so their capacity is cut the most. The
+# demand across the SRAM tiles runs north and south on Metal2 and Metal4,
+# which only the logic field and the column gap offer, so Metal2 keeps more
+# capacity here than the 0.65 that suits a design without tiles.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# MACROS AS CELLS
+# The global router takes a macro's Metal4 obstruction as a blockage of
+# Metal5 over the whole macro, which closes the only way across the tiles.
+# Routing the SRAMs as plain cells keeps their obstructions on Metal1 to
+# Metal4 alone. Their type is restored around every legalization and before
+# the database is written, so the detailed router sees the kit's macro.
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+proc legalize {} {
+  global sram_master
+  $sram_master setType BLOCK
+  detailed_placement
+  $sram_master setType CORE
+}
+$sram_master setType CORE
+
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+# A route with overflow is kept and its congestion written out, so that the
+# later stages can still show every other class of violation.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
 # TIMING REPAIR
-# As after the tree, setup is repaired in the functional mode and hold with
-# the implementation and the shift constraints. Each repair legalizes its new
-# cells and routes only the nets it changed.
-proc read_mode {mode} {
-  read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-}
+# As after the tree: setup in the functional mode, hold with scan enable and
+# BIST enable set free and then with the shift constraints,
+# with the exceptions that shift does not set taken off by hand. Each repair
+# legalizes its new cells and routes only the nets it changed.
 proc report_mode {mode} {
   puts [format "Global route, %s constraints: setup %.3f ns (TNS %.3f), hold %.3f ns at slow, %.3f ns at fast" $mode \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
@@ -38,27 +54,40 @@ report_mode func
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 report_mode func
-read_mode flow
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 report_mode flow
-read_mode shift
+
+foreach {launch capture} {clk reg_clk reg_clk clk} {
+  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
+  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 report_mode shift
+
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
 # ANTENNAS
 # Scan enable, test mode and the BIST controls span the macro field on long
 # wires, so the diodes go in before detailed routing.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+$sram_master setType BLOCK
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
 
 # SUPPLY PINS OF NEW CELLS
 global_connect
 
-read_mode func
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_mode func
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

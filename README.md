@@ -22,7 +22,7 @@ power, IR drop, DRC or LVS figure below comes from sign-off yet.
 |---|---|---|
 | Throughput at least 500 keys per 1,000 cycles | 500 | `signoff --only bench`, run `workload`, commit 9a91baf |
 | Key to verdict at most 8 cycles | 6 | same run |
-| About 31,000 cells, `METERS` 16 to 48 | 35,466 logic cells at `METERS` = 42 (buffers and ties aside); trial synthesis gave 23,329 at 16 and 32,631 at 48 | `signoff --only size`, commit 1bc6e6f; trial in `doc/specification.rst` |
+| About 31,000 cells, `METERS` 16 to 48 | 35,466 logic cells at `METERS` = 42 (buffers and ties aside); trial synthesis gave 23,329 at 16 and 32,631 at 48 | `signoff --only size`, commit 1bc6e6f; trial synthesis in the specification, section Units |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P14 |
 | Outline 3:2 at 56% starting utilization | 2882.40 x 1921.50 um die (1.500), 56.0% at the synthesized netlist, 59.5% as placed | run P14 |
 | Core clock 117.5 MHz, every mode, both corners | placed, ideal clocks, slow corner: func, capture and bist WNS -0.031 ns (TNS -0.069 ns), shift +2.670 ns; not yet at sign-off | run P14 |
