@@ -108,8 +108,11 @@ do not depend on it. We count the standard cells of the synthesized
 netlist without the buffers that ABC inserts (the flow removes them before
 placement) and without the macros. The flow's synthesis gave 23,329 cells
 at 16 meters and 32,631 at 48, about 291 cells a meter, so 42 meters come
-nearest at about 30,900. The first synthesis, at the planned 32 meters,
-gave 35,985 cells with those buffers and 28,086 without.
+nearest at about 30,900. The first synthesis of the complete RTL, at the
+planned 32 meters, gave 28,086 cells without those buffers (35,985 with
+them). Later RTL changes for timing raised the count at 42 meters to 35,466
+(the sign-off size check, which also leaves out tie cells), and ``METERS``
+was not moved again.
 
 Pipeline
 --------
