@@ -418,9 +418,14 @@ synchronized first, and the entry goes in order:
 1. Hold ``key_ready`` low, and stop the sweep and register-port table
    access.
 2. Wait until no key, register access or write-back is in flight.
-3. Hold every A_MEN and A_BIST_MEN at 0 for one cycle.
+3. Hold every A_MEN and A_BIST_MEN at 0.
 4. Set the clk-domain register that drives every A_BIST_EN.
-5. Wait one more idle cycle, then run March C-.
+5. Wait again with every enable at 0, then run March C-.
+
+Each wait lasts eight cycles, where the macro needs one. The collar adds a
+register stage between ``fw_mbist`` and the pins, and a read's fail flag is
+set five cycles after ``fw_mbist`` issues it (collar, macro, capture, byte
+compare, gather), so done is set only after the last flag.
 
 The exit, when BIST mode clears at any point, stops the operations and
 runs the same steps in reverse, then the init sweep, and then releases
