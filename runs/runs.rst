@@ -164,8 +164,28 @@ standard-cell area, recorded from P6 on.
      - not routed
      - not routed
      - 831,438
+   * - C4
+     - sram-clock-branch
+     - clock tree
+     - -1.121
+     - -13.87
+     - -0.012
+     - not routed
+     - not routed
+     - 939,175
+   * - R1
+     - first-global-route
+     - global route
+     - -0.889
+     - -21.283
+     - -0.286
+     - 31,825
+     - not routed
+     - not recorded
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
 ``placement_repair.rst`` and ``capture_registers.rst``, P6 to P12 in
-``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``.
+``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
+``clock_tree_first.rst``, R1 in ``global_route_first.rst``. C4 and R1 ran
+on P12's RTL.

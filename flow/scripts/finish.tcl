@@ -34,3 +34,15 @@ exec $::env(KLAYOUT_CMD) -zz -rd design_name=$::env(DESIGN_NAME) \
   -rd tech_file=$technology \
   -rd layer_map= \
   -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
+
+# PICTURE
+# Supply straps would hide the routing at this scale, and the macros' long
+# names do not fit their outlines. The picture needs QT_QPA_PLATFORM set to
+# offscreen.
+if {[ord::openroad_gui_compiled]} {
+  save_image -width 1000 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(RESULTS_DIR)/6_final.png
+}

@@ -76,8 +76,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # ANTENNAS
 # Scan enable, test mode and the BIST controls span the macro field on long
-# wires, so the diodes go in before detailed routing.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# wires. They are only counted here: with overflow left, the reroute after
+# diode insertion had not ended 25 minutes later, so the diodes go in after
+# detailed routing, where the antenna check is exact.
 $sram_master setType BLOCK
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
