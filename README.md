@@ -12,9 +12,12 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 ![Placed layout: logic field to the west, eight SRAM tiles in two columns to the east](runs/placed.png)
 
 The block is **not signed off**. The committed flow takes it through
-detailed placement and placement-ordered scan stitching. The clock tree,
-routing, GDS and the full sign-off run are the next stages, so no timing,
-power, IR drop, DRC or LVS figure below comes from sign-off yet.
+detailed placement and placement-ordered scan stitching. The clock tree and
+global routing have been run once by their stage scripts, outside the make
+flow and on an earlier RTL (runs C4 and R1): global routing overflowed on
+Metal4 in the macro field, so detailed routing, GDS and the full sign-off
+run have not been done, and no timing, power, IR drop, DRC or LVS figure
+below comes from sign-off yet.
 
 ## Targets and results
 
@@ -26,7 +29,8 @@ power, IR drop, DRC or LVS figure below comes from sign-off yet.
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P14 |
 | Outline 3:2 at 56% starting utilization | 2882.40 x 1921.50 um die (1.500), 56.0% at the synthesized netlist, 59.5% as placed | run P14 |
 | Core clock 117.5 MHz, every mode, both corners | placed, ideal clocks, slow corner: func, capture and bist WNS -0.031 ns (TNS -0.069 ns), shift +2.670 ns; not yet at sign-off | run P14 |
-| Hold buffers under 10% of cell area | not measured (clock tree stage) | |
+| Hold buffers under 10% of cell area | 1.36% (782 delay cells) after the first clock tree, placement estimates, on an earlier RTL | `scripts/hold_buffers.py`, run C4 |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.123 to 1.211 ns slow (11 ps over), 0.582 to 0.623 ns fast, on an earlier RTL | `scripts/sram_clock_offset.py`, run C4 |
 | Static IR drop within 2% at 1.25 times the greater power | not measured (needs the routed database) | |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P14 |
 | Scan shift through every chain | 8 passed, 0 failed on the stitched netlist of run P14; not yet on the final netlist | `scripts/scan_shift.sh`, commit 10d7f51 |
@@ -92,10 +96,11 @@ needs rumur and a C compiler.
 
 ## Open items
 
-- Clock tree with the SRAM clock advance of 1.0 to 1.2 ns (slow corner) and
-  at least 0.45 ns (fast corner), hold repair and the hold-buffer share.
-  Placed hold with ideal clocks is -0.477 ns (slow) and -0.196 ns (fast),
-  all at SRAM inputs, which the advance is meant to fix.
+- The clock tree and routing stages into the make flow. The SRAM clock
+  branch leads by up to 1.211 ns at the slow corner, 11 ps over the
+  specification's 1.2 ns. Global routing overflows by 31,825 on Metal4 in
+  the macro field (run R1), which points at the 19.2 um gap between the SRAM
+  columns as the only north-south path there.
 - Routing, antenna repair, fill, GDS, the final netlist, and the full
   sign-off run in every mode at both corners, with static IR drop and DRC
   and LVS. Every failing check of that run goes into `signoff/pending` with
