@@ -475,6 +475,21 @@ module fw_csr #(
     );
 
     logic [31:0] value;
+    logic [8:0]  low_sum;
+    (* keep *) logic [3:1] byte_carry;
+    logic [31:0] value_next;
+
+    // The carry into each upper byte is kept as a net of its own, because an
+    // area-mapped 32-bit carry chain ran past the clock period once placed.
+    assign low_sum = {1'b0, value[7:0]} + {6'd0, count_step[index]};
+    assign byte_carry[1] = low_sum[8];
+    assign byte_carry[2] = low_sum[8] && (&value[15:8]);
+    assign byte_carry[3] = low_sum[8] && (&value[23:8]);
+    assign value_next[7:0] = low_sum[7:0];
+
+    for (genvar byte_index = 1; byte_index < 4; byte_index++) begin : g_byte
+      assign value_next[8 * byte_index +: 8] = value[8 * byte_index +: 8] + {7'd0, byte_carry[byte_index]};
+    end
 
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -482,7 +497,7 @@ module fw_csr #(
       end else if (counter_clear) begin
         value <= {29'd0, count_step[index]};
       end else begin
-        value <= value + {29'd0, count_step[index]};
+        value <= value_next;
       end
     end
 
