@@ -475,29 +475,41 @@ lower one mirrored (MX) and the upper one in R0, so both pin edges (Metal2
 pins along the long side) face the channel. Macros are never rotated by 90
 degrees.
 
-Eight tiles stand in two columns of four rows at the east side. The rule
-banks of tables 0 and 1 take the south row and tables 2 and 3 the north
-row. The connection banks take the two middle rows, nearest the tracker.
-The two columns share one channel in each row, so each channel opens to the
-west into the logic field.
+Eight tiles stand in two columns of four rows. The rule banks of tables 0
+and 1 take the south row and tables 2 and 3 the north row. The connection
+banks take the two middle rows, nearest the tracker. Banks with an even
+index sit in the west column, at the west core edge, and banks with an odd
+index in the east column, at the east core edge, so that every channel
+opens into the logic field between the columns. A corridor of 40.32 um
+without cells separates each column from the core edge. Wires can leave a
+channel through either end there and climb to Metal5 over the macros,
+since the macros' supply pins leave no usable Metal4 over them.
 
-In a column the eight macros stack to 8 x 191.34 um = 1,531 um. Of the
-1,878 um height this leaves 347 um. With about 47 um for the three narrow
-gaps between tiles and the keep-outs along the north and south edges, each
-of the four channels is about 75 um wide. A channel row is 2 x 784.48 um
-long, about 0.118 mm2. It holds the read capture registers under the pins
-(256 per row), the compare logic, write data, collars and repeaters, an
-estimated 0.05 mm2, which leaves room for hold and repeater cells.
+In a column the eight macros stack to 8 x 191.34 um = 1,531 um. Back-to-back
+macros of neighbouring tiles stand two rows apart, and the height that
+remains is shared by the four channels, 22 rows (83.16 um) each at the
+outline of run P19. A channel holds only the read capture registers, in two
+rows along each pin edge (128 per channel). Its middle rows are blocked for
+the whole flow, because logic that the placer spread there joined the
+channels across the macros, where no vertical track is left. Compare
+logic, write data registers and repeaters stand in the field at the
+channel mouth.
+
+A channel carries about 320 horizontal tracks on Metal3 and Metal5 after
+the global-route layer adjustments, against about 480 nets that leave a
+bank. The runs record how the traffic was reduced (shared tie cells) and
+what overflow remains. Narrowing the register read and write paths to the
+banks is the remaining fix in the RTL.
 
 Logic field
 ~~~~~~~~~~~
 
-The logic field lies west of the tiles over the full height, about 1,200 um
-wide. Key input, mask and hash and verdict output sit near the key and
-verdict pins on the west edge. Merge, tracker and meters sit at its east
-side by the channel mouths, which keeps the farthest bank pin within about
-1.6 mm. The register port, TAP, BIST controller and scan ends sit near the
-south edge.
+The logic field lies between the two columns over the full height, about
+1,200 um wide, and is placed at a density of 0.60 so that the bank logic
+stays near the channel mouths. The field has no fences. The key and verdict
+pins stay on the west edge, behind the west column, and their wires reach
+the field through the corridor and Metal5 over the macros. The register
+port, TAP and scan pins lie on the south edge under the field.
 
 Pins
 ~~~~
@@ -526,8 +538,7 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 The macros block Metal1 to Metal4, so wires cross them only east to west on
-Metal5, and every north-south wire uses the logic field or the gap between
-the columns. Signals route on Metal2 to Metal5 (the requirement allows
+Metal5, and every north-south wire uses the logic field or a corridor. Signals route on Metal2 to Metal5 (the requirement allows
 Metal1 to Metal5, and Metal1 is left to the cells and the followpins).
 
 - Metal1 followpins under the standard-cell rows.

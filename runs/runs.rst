@@ -4,8 +4,9 @@ Runs
 Each placement run went from synthesis to detailed placement on the whole
 design and was timed at the slow corner with the functional constraints,
 ideal clocks, 5% OCV and setup uncertainty. Hold is the worst of the slow and
-fast corners, and only indicative before the clock tree. No run has reached
-global routing yet, so there is no overflow or DRC count. Area is the placed
+fast corners, and only indicative before the clock tree. Overflow marked
+probe comes from a global route of the placed database alone, without
+timing repair and with the clock nets left out. Area is the placed
 standard-cell area, recorded from P6 on.
 
 .. list-table::
@@ -182,10 +183,65 @@ standard-cell area, recorded from P6 on.
      - 31,825
      - not routed
      - not recorded
+   * - P15
+     - channel-middles-blocked
+     - detailed placement
+     - -1.229
+     - -6.005
+     - 
+     - 19,475 (probe)
+     - not routed
+     - not recorded
+   * - P16
+     - split-columns
+     - detailed placement
+     - -2.004
+     - -80.5
+     - 
+     - 17,757 (probe)
+     - not routed
+     - not recorded
+   * - C5
+     - sram-branch-field-middle
+     - clock tree
+     - -1.899
+     - 
+     - 
+     - not routed
+     - not routed
+     - 1,068,622
+   * - P17
+     - density-0.60
+     - detailed placement
+     - -0.054
+     - -0.159
+     - -0.323
+     - 6,511 (probe)
+     - not routed
+     - 854,307
+   * - P18
+     - corridors
+     - scan stitching
+     - 
+     - 
+     - 
+     - 1,347 (probe)
+     - not routed
+     - 854,307
+   * - P19
+     - shared-ties
+     - scan stitching
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 828,635
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
 ``placement_repair.rst`` and ``capture_registers.rst``, P6 to P12 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
-``clock_tree_first.rst``, R1 in ``global_route_first.rst``. C4 and R1 ran
+``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
+``floorplan_split_columns.rst``. C4 and R1 ran
 on P12's RTL.

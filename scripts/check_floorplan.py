@@ -152,7 +152,9 @@ def main():
     expected = [[("rule", 0), ("rule", 1)], [("conn", 0), ("conn", 1)], [("conn", 2), ("conn", 3)], [("rule", 2), ("rule", 3)]]
     check([[(kind, bank) for _, kind, bank in row] for row in order] == expected,
           "rule tables 0 and 1 south, connection banks in the middle rows, rule tables 2 and 3 north, bank parity by column")
-    field_x1 = min(box.xMin() for box in boxes) if boxes else core.xMax()
+    centre = (core.xMin() + core.xMax()) // 2
+    field_x0 = max([box.xMax() for box in boxes if box.xMax() < centre], default=core.xMin())
+    field_x1 = min([box.xMin() for box in boxes if box.xMin() > centre], default=core.xMax())
 
     # KEEP-OUTS
     grow_x = int(round(halo_x * block.getDbUnitsPerMicron()))
@@ -184,7 +186,7 @@ def main():
             for box in bpin.getBoxes():
                 layer = LAYERS.index(box.getTechLayer().getName())
                 west = box.xMin() == die.xMin()
-                south = box.yMin() == die.yMin() and core.xMin() <= box.xMin() and box.xMax() <= field_x1
+                south = box.yMin() == die.yMin() and field_x0 <= box.xMin() and box.xMax() <= field_x1
                 side_ok = west if WEST_PINS.match(name) else south if SOUTH_PINS.match(name) else False
                 if not side_ok or not lowest <= layer <= highest:
                     misplaced.append(name)

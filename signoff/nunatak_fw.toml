@@ -35,8 +35,8 @@ sdc = ["constraints/bist.sdc"]
 # stage writes them. They follow the die until the outline is frozen, and the
 # floorplan check compares them with the pins.
 [power]
-sources.VDD = [["TopMetal1", 281.47, 5.00], ["TopMetal1", 281.47, 1916.50], ["TopMetal1", 857.97, 5.00], ["TopMetal1", 857.97, 1916.50], ["TopMetal1", 1434.47, 5.00], ["TopMetal1", 1434.47, 1916.50], ["TopMetal1", 2010.97, 5.00], ["TopMetal1", 2010.97, 1916.50], ["TopMetal1", 2587.47, 5.00], ["TopMetal1", 2587.47, 1916.50]]
-sources.VSS = [["TopMetal1", 295.01, 5.00], ["TopMetal1", 295.01, 1916.50], ["TopMetal1", 871.51, 5.00], ["TopMetal1", 871.51, 1916.50], ["TopMetal1", 1448.01, 5.00], ["TopMetal1", 1448.01, 1916.50], ["TopMetal1", 2024.51, 5.00], ["TopMetal1", 2024.51, 1916.50], ["TopMetal1", 2601.01, 5.00], ["TopMetal1", 2601.01, 1916.50]]
+sources.VDD = [["TopMetal1", 280.92, 5.00], ["TopMetal1", 280.92, 1912.72], ["TopMetal1", 856.26, 5.00], ["TopMetal1", 856.26, 1912.72], ["TopMetal1", 1431.62, 5.00], ["TopMetal1", 1431.62, 1912.72], ["TopMetal1", 2006.96, 5.00], ["TopMetal1", 2006.96, 1912.72], ["TopMetal1", 2582.32, 5.00], ["TopMetal1", 2582.32, 1912.72]]
+sources.VSS = [["TopMetal1", 294.42, 5.00], ["TopMetal1", 294.42, 1912.72], ["TopMetal1", 869.76, 5.00], ["TopMetal1", 869.76, 1912.72], ["TopMetal1", 1445.12, 5.00], ["TopMetal1", 1445.12, 1912.72], ["TopMetal1", 2020.46, 5.00], ["TopMetal1", 2020.46, 1912.72], ["TopMetal1", 2595.82, 5.00], ["TopMetal1", 2595.82, 1912.72]]
 
 # SCAN
 [[inserted]]

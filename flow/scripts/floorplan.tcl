@@ -29,9 +29,43 @@ puts [format "Synthesized netlist without ABC buffers: %d cells, %.0f um2 of sta
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins sg13g2_tiehi/L_HI] 0]
 
-# The SRAMs' bit masks and delay pins are tied high. Each run of eight
-# neighbouring pins then shares the first one's tie cell, which keeps the
-# channels clear of some four thousand single-load ties.
+# SHARED TIE CELLS
+# The tie placer gives every tied pin its own tie cell. Runs of eight
+# neighbouring pins share the first one's tie instead. Each of the 128 capture
+# registers in a channel otherwise drew its reset tie from outside, and those
+# single-load nets took a fifth of the channel's tracks.
+proc share_ties {tied} {
+  set removed 0
+  for {set first 0} {$first < [llength $tied]} {incr first 8} {
+    set kept_net [lindex $tied $first 3]
+    foreach pin [lrange $tied [expr {$first + 1}] [expr {$first + 7}]] {
+      lassign $pin key iterm tie net
+      $iterm disconnect
+      $iterm connect $kept_net
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+proc compare_bits {a b} {
+  foreach x [lindex $a 0] y [lindex $b 0] {
+    if {$x eq "" || $y eq ""} {
+      return [expr {$x eq "" ? -1 : 1}]
+    }
+    if {$x != $y} {
+      return [expr {$x < $y ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+# The SRAMs' bit masks and delay pins are tied high and share ties in pin
+# order along the macro edge.
 set block [ord::get_db_block]
 set removed_ties 0
 foreach macro [$block getInsts] {
@@ -46,22 +80,32 @@ foreach macro [$block getInsts] {
       }
     }
   }
-  set tied [lsort -integer -index 0 $tied]
-  for {set first 0} {$first < [llength $tied]} {incr first 8} {
-    set kept_net [lindex $tied $first 3]
-    foreach pin [lrange $tied [expr {$first + 1}] [expr {$first + 7}]] {
-      lassign $pin x iterm tie net
-      $iterm disconnect
-      $iterm connect $kept_net
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr removed_ties
-      }
+  incr removed_ties [share_ties [lsort -integer -index 0 $tied]]
+}
+
+# Registers without a reset have RESET_B tied high and share ties in bit
+# order, since the placer keeps a register's bits together.
+set registers [dict create]
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2} continue
+  set tie ""
+  set load ""
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+      set tie [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      set load $iterm
     }
   }
+  if {$tie eq "" || $load eq ""} continue
+  set name [[$load getInst] getName]
+  dict lappend registers [regsub -all {\d+} $name #] [list [regexp -all -inline {\d+} $name] $load $tie $net]
 }
-puts "SRAM tie-high pins share their tie cells: $removed_ties fewer ties"
+dict for {register tied} $registers {
+  incr removed_ties [share_ties [lsort -command compare_bits $tied]]
+}
+puts "Tie-high pins share their tie cells: $removed_ties fewer ties"
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "With tie cells: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
 
@@ -116,7 +160,6 @@ set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [ord::dbu_to_microns [$sram_master_db getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master_db getHeight]]
 set sram_rows [expr {$sram_height / $row_height}]
-set column_gap $::env(SRAM_COLUMN_GAP)
 lassign $::env(SRAM_HALO) halo_x halo_y
 
 # Rows from the core's south edge: the first pin edge, then one tile pitch per
@@ -131,10 +174,17 @@ if {$channel_rows < 12} {
   error "channels of $channel_rows rows leave no room for the read capture registers"
 }
 
-set east_x [expr {$core_x1 - $sram_width}]
-set west_x [expr {$east_x - $column_gap - $sram_width}]
-set west_x [expr {floor($west_x / $site_width) * $site_width}]
-set east_x [expr {floor($east_x / $site_width) * $site_width}]
+# The tile columns stand near the west and east core edges with the logic
+# field between them. With both columns at the east side, every bank's
+# traffic crossed the field's one edge beside the macros, and global routing
+# overflowed there by a third. Between each column and the core edge a
+# corridor without cells lets the channels empty at both ends: Metal4 over
+# the macros is taken by their supply pins, so wires reach the Metal5 tracks
+# over the macros only from outside them. The key and verdict pins reach the
+# field the same way.
+set corridor $::env(SRAM_CORRIDOR)
+set west_x [expr {ceil(($core_x0 + $corridor) / $site_width) * $site_width}]
+set east_x [expr {floor(($core_x1 - $corridor - $sram_width) / $site_width) * $site_width}]
 
 # Rule tables 0 and 1 take the south row and 2 and 3 the north row. The
 # connection banks take the middle rows, next to the tracker.
@@ -169,6 +219,28 @@ if {$placed != 16} {
 # Rows are cut around every macro: a halo on the pin edges keeps the pin
 # escapes clear, and the column gap is left without rows.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# CORRIDORS
+odb::dbBlockage_create $block [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $west_x] [[$block getCoreArea] yMax]
+odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$east_x + $sram_width}]] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $core_x1] [[$block getCoreArea] yMax]
+
+# CHANNEL BLOCKAGES
+# Each channel keeps only the two rows of read capture registers along each
+# pin edge. Logic that the placer spread into the channels joined them across
+# the macros, and the global router found almost no vertical capacity there.
+# The middle rows stay free of cells for the whole flow.
+set capture_rows 2
+for {set tile 0} {$tile < 4} {incr tile} {
+  set pin_edge [expr {$core_y0 + ($first_edge + $tile * $tile_pitch) * $row_height}]
+  set y0 [expr {$pin_edge + $halo_y + $capture_rows * $row_height}]
+  set y1 [expr {$pin_edge + $channel_height - $halo_y - $capture_rows * $row_height}]
+  foreach x [list $west_x $east_x] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu [expr {$x + $sram_width}]] [ord::microns_to_dbu $y1]
+  }
+}
 
 # PIN SIDES
 constrain_pin_sides

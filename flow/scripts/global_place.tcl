@@ -10,6 +10,24 @@ set_dont_touch [get_nets -of_objects [get_pins {u_tap.u_test_mode_buf/A u_mbist.
 # PORT BUFFERS
 buffer_ports
 
+# CAPTURE ROWS
+# The capture rows are closed to the placer as well, so that the rest of the
+# logic stays in the logic field. They open again for the capture registers.
+set block [ord::get_db_block]
+set row_height [ord::microns_to_dbu 3.78]
+set halo [ord::microns_to_dbu [lindex $::env(SRAM_HALO) 1]]
+set capture_blockages {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set y0 [expr {[$box yMax] + $halo}]
+  } else {
+    set y0 [expr {[$box yMin] - $halo - 2 * $row_height}]
+  }
+  lappend capture_blockages [odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] [expr {$y0 + 2 * $row_height}]]
+}
+
 # PLACEMENT WITHOUT PINS
 global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
@@ -26,6 +44,15 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+foreach blockage $capture_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# The channel middles turn soft once the logic is placed, so that repair and
+# clock buffers on the east-west wires can be legalized where they stand.
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
 
 # READ CAPTURE REGISTERS
 # Every SRAM output goes straight to its capture register, and the read path
@@ -35,7 +62,6 @@ global_placement {*}$placement_options
 # pin-edge halo, alternating rows. Detailed placement legalizes it there.
 # Fences were tried first: the legalizer crashed on them, and without cell
 # padding it had not finished after 40 minutes.
-set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -60,8 +86,6 @@ for {set level 0} {$level < 8} {incr level} {
   remove_buffers {*}$output_buffers
 }
 
-set row_height [ord::microns_to_dbu 3.78]
-set halo [ord::microns_to_dbu [lindex $::env(SRAM_HALO) 1]]
 foreach macro $macros {
   set box [$macro getBBox]
   if {[$macro getOrient] eq "MX"} {

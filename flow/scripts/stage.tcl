@@ -42,20 +42,36 @@ proc placed_area {} {
 # PIN SIDES
 # Key and verdict links face the switch on the west edge, with the core clock
 # and reset. The register port, TAP and scan pins go south under the logic
-# field, whose east edge is read from the placed SRAMs. The pin placer keeps
-# no constraint in the database, so every stage that places pins sets them.
+# field, which lies between the two tile columns. The clock and reset pins
+# face the channel of connection bank 0, so that their trunks cross the west
+# column where cells can be placed. The pin placer keeps no constraint in the
+# database, so every stage that places pins sets them.
 proc constrain_pin_sides {} {
   set block [ord::get_db_block]
-  set field_x1 [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+  set core [$block getCoreArea]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  set field_x0 [$core xMin]
+  set field_x1 [$core xMax]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set field_x1 [expr {min($field_x1, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $centre} {
+      set field_x0 [expr {max($field_x0, [$box xMax])}]
+    } else {
+      set field_x1 [expr {min($field_x1, [$box xMin])}]
+    }
+    switch -regexp -- [$inst getName] {
+      {^g_conn\\?\[0\\?\]\.u_bank\.u_sram_lo} { set channel_y0 [$box yMax] }
+      {^g_conn\\?\[0\\?\]\.u_bank\.u_sram_hi} { set channel_y1 [$box yMin] }
     }
   }
-  set field_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-  set west_pins [get_ports {clk rst_n key_valid key_data[*] key_ready verdict_valid verdict_data[*] verdict_ready}]
+  set halo [ord::microns_to_dbu [lindex $::env(SRAM_HALO) 1]]
+  set clock_pins [get_ports {clk rst_n}]
+  set west_pins [get_ports {key_valid key_data[*] key_ready verdict_valid verdict_data[*] verdict_ready}]
   set south_pins [get_ports {reg_* tap_* scan_*}]
+  set_io_pin_constraint -pin_names $clock_pins -region [format "left:%.2f-%.2f" \
+    [ord::dbu_to_microns [expr {$channel_y0 + $halo}]] [ord::dbu_to_microns [expr {$channel_y1 - $halo}]]]
   set_io_pin_constraint -pin_names $west_pins -region left:*
-  set_io_pin_constraint -pin_names $south_pins \
-    -region [format "bottom:%.2f-%.2f" [expr {$field_x0 + 20.0}] [expr {$field_x1 - 40.0}]]
+  set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" \
+    [expr {[ord::dbu_to_microns $field_x0] + 20.0}] [expr {[ord::dbu_to_microns $field_x1] - 40.0}]]
 }
