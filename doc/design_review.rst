@@ -5,7 +5,10 @@ The architecture was reviewed before design work by readers who had no
 part in it and worked from the requirements and the plan alone. Each
 finding below comes with a concrete failing case. Findings DR-1 to DR-8
 come from the first reading, and R2-1 to R2-6 from a second reading of the
-plan after those fixes. Every fix is now part of the Specification or the
+plan after those fixes. R3-1 to R3-7 come from a reading of the split-column
+floorplan (Specification, section Floorplan) against the requirements, with
+the floorplan and pin scripts, and were checked against the databases of run
+P19 where a database could show them. Every fix is now part of the Specification or the
 Interface note. A finding is closed when the test or run named beside it
 passes.
 
@@ -179,6 +182,75 @@ software workaround.
      - Bench run ``rule_load``: entries read while keys refresh and replace
        them, each read one whole entry.
      - fixed; test passes on RTL
+   * - R3-1
+     - A 22-row channel has 198 tracks on Metal3 and on Metal5. The Metal5
+       supply straps cross it three or four times, and after the layer
+       adjustments about 266 tracks remain, against 364 to 496 nets that
+       leave a bank once the reset ties are shared.
+     - high
+     - Open. The register read and write data paths to the banks can be
+       narrowed in the RTL, and the Metal5 straps and rail via stacks in
+       the channels can be thinned. Neither is done yet.
+     - Global route of run R2, overflow per channel in
+       ``global_route_split.rst``
+     - open
+   * - R3-2
+     - The macros' VDD! band along the pin edge may fall between two
+       Metal5 VDD straps for one macro position in seven, which would leave
+       the macro's periphery unfed.
+     - high
+     - Not reproduced. On P19's power grid every macro's VDD! pin has 80
+       Metal4 to Metal5 vias on four or five strap rows, and VDDARRAY! 192.
+     - Via count on ``2_3_power_grid.odb`` of P19, and the sign-off grid
+       check on the routed database
+     - not reproduced; grid check not yet run
+   * - R3-3
+     - The SRAM clock lead is tuned and reported on the mean arrival of the
+       launching registers, while hold depends on the earliest. A spread
+       of 0.17 ns at the fast corner would turn a 0.45 ns mean lead into a
+       hold miss.
+     - medium
+     - Open. The offset script is to report the earliest and the latest
+       launching register as well. Sign-off hold at both corners is the
+       judge.
+     - Sign-off ``slack`` in every mode at the fast corner
+     - open
+   * - R3-4
+     - Rows in the corridors beside the macros have no TopMetal1 strap
+       above them, and cells land there once the blockages turn soft.
+     - medium
+     - Partly reproduced. PSM-0040 reports every VDD and VSS shape of P19
+       connected, and the west corridor rails between y = 300 and 600 um
+       carry 407 supply vias. 74 cells stand in the corridors after the
+       clock tree (port buffers and the SRAM clock root), which the
+       Specification now states.
+     - Power grid check of every stage; sign-off ``grid`` and ``lvs``
+     - open until the sign-off grid check passes
+   * - R3-5
+     - West inputs run at least 784 um on one layer across the west column
+       before the first cell row, which breaks the antenna ratio at a
+       sg13g2_buf_4 gate (ratio 499 against 200).
+     - low
+     - Open. The router's antenna repair and sign-off ``antenna`` judge it.
+     - Antenna report of the detailed route
+     - open
+   * - R3-6
+     - The supply taps stand up to 12.5 um from the segment centres,
+       because the strap pair offset subtracts half a strap and half the
+       gap instead of a whole strap and half the gap.
+     - low
+     - Open. The taps stay within the floorplan check's 20 um.
+     - Floorplan check
+     - open
+   * - R3-7
+     - The Specification kept the corridors and channel middles free of
+       cells for the whole flow, and two budget notes still named 75 um
+       channels and the east tiles.
+     - low
+     - The text now follows the flow: hard blockages during global
+       placement, soft afterwards.
+     - Specification, section Tiles and channels
+     - fixed in the text
 
 Two budget notes were recorded without a fault. The capture flip-flop's
 setup on the SRAM read path takes about a third of a nanosecond, which the

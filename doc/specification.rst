@@ -481,7 +481,7 @@ banks take the two middle rows, nearest the tracker. Banks with an even
 index sit in the west column, at the west core edge, and banks with an odd
 index in the east column, at the east core edge, so that every channel
 opens into the logic field between the columns. A corridor of 40.32 um
-without cells separates each column from the core edge. Wires can leave a
+separates each column from the core edge. Wires can leave a
 channel through either end there and climb to Metal5 over the macros,
 since the macros' supply pins leave no usable Metal4 over them.
 
@@ -489,11 +489,13 @@ In a column the eight macros stack to 8 x 191.34 um = 1,531 um. Back-to-back
 macros of neighbouring tiles stand two rows apart, and the height that
 remains is shared by the four channels, 22 rows (83.16 um) each at the
 outline of run P19. A channel holds only the read capture registers, in two
-rows along each pin edge (128 per channel). Its middle rows are blocked for
-the whole flow, because logic that the placer spread there joined the
-channels across the macros, where no vertical track is left. Compare
-logic, write data registers and repeaters stand in the field at the
-channel mouth.
+rows along each pin edge (128 per channel). The corridors and the channel middles
+are hard placement blockages during global placement, because logic that
+the placer spread into the channels joined them across the macros, where
+no vertical track is left. They turn soft afterwards, so that port
+buffers, repair buffers and clock buffers can be legalized where their
+wires run. Compare logic, write data registers and repeaters stand in the
+field at the channel mouth.
 
 A channel carries about 320 horizontal tracks on Metal3 and Metal5 after
 the global-route layer adjustments, against about 480 nets that leave a
@@ -654,14 +656,14 @@ estimated 0.56 mm2, or some 3,400 sg13g2_dlygate4sd3_1 cells (16.3 um2).
 Fixing the SRAM input hold with delay cells instead of the clock offset
 would put at least one such cell on each of about 1,230 nets (140
 functional and 14 BIST nets per bank, and A_BIST_EN), 0.020 mm2 or 3.6% of
-the cell area, all of it in the 75 um channels. That would leave too
+the cell area, all of it in the channels. That would leave too
 little of the budget for the shift-mode hold fixes at the fast corner,
 which are the unknown part of it, so we use the offset.
 
 Merge and tracker decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-S5 carries the bank results over up to 1.6 mm of wire from the east tiles,
+S5 carries the bank results over up to 1.6 mm of wire from the tiles,
 then the merge and the tracker decision with forwarding. If the placed
 design does not close it, the reserve stage goes on the merge and meter
 side as described under Pipeline, never between the read and the

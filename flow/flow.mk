@@ -42,6 +42,10 @@ $(eval $(call flow_stamp,global_place,flow/scripts/global_place.tcl $(FLOW_COMMO
 $(eval $(call flow_stamp,detail_place,flow/scripts/detail_place.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_place.hash))
 $(eval $(call flow_stamp,scan_stitch,flow/scripts/scan_stitch.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
 $(eval $(call flow_stamp,timing,flow/scripts/report_timing.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
+$(eval $(call flow_stamp,clock_tree,flow/scripts/clock_tree.tcl scripts/sram_clock_offset.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/scan_stitch.hash))
+$(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/clock_tree.hash))
+$(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
+$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
 
 # SYNTHESIS
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.hash
@@ -71,6 +75,21 @@ $(FLOW_RESULTS)/3_6_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch.hash | $(FLOW_RE
 runs/chain_report.txt: $(FLOW_RESULTS)/3_6_scan_stitch.odb scripts/chain_report.py
 	python3 scripts/chain_report.py $(FLOW_RESULTS)/3_6_scan_stitch.odb
 
+# CLOCK TREE
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/clock_tree.hash | $(FLOW_RESULTS)/3_6_scan_stitch.odb
+	$(call flow_stage,clock_tree,4_1_cts)
+
+# ROUTING
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.hash | $(FLOW_RESULTS)/4_1_cts.odb
+	$(call flow_stage,global_route,5_1_grt)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_stage,detail_route,5_2_route)
+
+# FILL, FINAL NETLIST AND GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_2_route.odb
+	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
+
 # PLACED TIMING
 $(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(call flow_stage,report_timing,3_timing_$*,TIMING_MODE=$* TIMING_DATABASE=3_5_place_dp.odb)
@@ -82,13 +101,17 @@ $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_imag
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
 flow-power-grid: $(FLOW_RESULTS)/2_3_power_grid.odb
 flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_5_place_dp.odb
+flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_2_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-image: $(FLOW_WORK)/placed.png
 flow-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_5_place_dp_$(mode).summary)
 	@cat $^

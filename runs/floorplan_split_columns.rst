@@ -37,7 +37,7 @@ Floorplan steps, each placed and probed in the same way:
   logic spread over the whole field and timing fell to -2.004 ns.
 * P17 raised the placement density to 0.60, which packed the logic near
   the channel mouths and left the field centre free of overflow.
-* P18 added a 40.32 um corridor without cells between each column and the
+* P18 added a 40.32 um corridor, blocked during global placement, between each column and the
   core edge. Channel wires can leave by either end there and climb to
   Metal5 over the macros, and the key and verdict pins on the west edge
   reach the field the same way.

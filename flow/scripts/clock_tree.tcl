@@ -44,13 +44,7 @@ clock_tree_synthesis \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# REGISTER PORT CLOCK
-# In shift mode clk and reg_clk come from one tester waveform and are timed
-# together, while the tree builder balances each clock alone. The reg_clk
-# tree is therefore delayed at its root until its registers' mean arrival
-# matches the core clock's at the slow corner, which keeps the crossings
-# between the two out of hold repair.
-estimate_parasitics -placement
+# ROOT DELAYS
 proc mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [expr {[dict get $means slow] * 1e9}]
@@ -74,24 +68,13 @@ proc delay_root {port name master} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
-puts [format "reg_clk arrives %.3f ns before clk at the slow corner" $gap]
-set added 0
-foreach {master step} {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.08} {
-  while {$gap > $step && $added < 40} {
-    delay_root reg_clk reg_clk_delay_$added [$db findMaster $master]
-    incr added
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
-  }
-}
-puts [format "reg_clk arrives %.3f ns before clk with %d delay cells" $gap $added]
 
 # SRAM CLOCK BRANCH
-# A balanced tree from the clock pin: a trunk to the east edge of the logic
-# field, a spine there that splits twice to the four channel mouths, a run
-# along each channel to the gap between the tile columns, and from there one
-# buffer for each tile under its clock pins and one for each macro.
+# A balanced tree from the clock pin: a trunk through the channel of
+# connection bank 0 to the middle of the logic field, a spine there that
+# splits twice to the four channel rows, a run from the spine to each tile
+# column, and there one buffer for each tile under its clock pins and one for
+# each macro.
 set buffer_master [$db findMaster sg13g2_buf_16]
 set macro_buffer_master [$db findMaster sg13g2_buf_4]
 set repeater_pitch 600.0
@@ -161,8 +144,18 @@ set channel_ys [lsort -real [dict keys $channels]]
 if {[llength $columns] != 2 || [llength $channel_ys] != 4} {
   error "expected two tile columns and four channels, found [llength $columns] and [llength $channel_ys]"
 }
-set gap_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}]
-set field_x [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]] - 20.0}]
+set core [$block getCoreArea]
+set field_x0 [$core xMin]
+set field_x1 [$core xMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+    set field_x0 [expr {max($field_x0, [$box xMax])}]
+  } else {
+    set field_x1 [expr {min($field_x1, [$box xMin])}]
+  }
+}
+set field_x [expr {round([ord::dbu_to_microns [expr {($field_x0 + $field_x1) / 2}]])}]
 set spine_y [expr {([lindex $channel_ys 1] + [lindex $channel_ys 2]) / 2.0}]
 
 # Trunk from the clock pin to the spine
@@ -187,11 +180,11 @@ foreach half {0 1} {
 # Channel runs, tile buffers and macro buffers
 foreach {channel_y mouth} $mouths {
   set index [lsearch $channel_ys $channel_y]
-  set centre [clock_run sram_clock_channel$index $buffer_master $mouth $field_x $channel_y $gap_x $channel_y]
   foreach tile [dict get $channels $channel_y] {
     lassign $tile x low y_low high y_high
     set column [lsearch $columns $x]
-    set tile_net [clock_buffer sram_clock_tile${index}_$column $buffer_master $x $channel_y $centre]
+    set run [clock_run sram_clock_channel${index}_$column $buffer_master $mouth $field_x $channel_y $x $channel_y]
+    set tile_net [clock_buffer sram_clock_tile${index}_$column $buffer_master $x $channel_y $run]
     foreach {inst y} [list $low $y_low $high $y_high] {
       set row_y [expr {$y < $channel_y ? $y + 10.0 : $y - 14.0}]
       set name sram_clock_[string map {\\ "" [ "" ] "" . _} [$inst getName]]
@@ -211,7 +204,7 @@ puts "SRAM clock branch: [llength $branch_cells] buffers"
 # short, buffers are added at its root while the mean lead is over 1.2 ns,
 # and the size of the last one is then chosen for a lead nearest 1.15 ns,
 # which keeps the fast corner above 0.45 ns. A branch that is already too
-# long would need the register tree delayed instead, which stops the stage.
+# long gets the register tree delayed at its root instead.
 estimate_parasitics -placement
 proc slow_offset {} {
   set offsets {}
@@ -225,8 +218,18 @@ proc slow_offset {} {
 }
 set offset [slow_offset]
 puts [format "SRAM clock lead at the slow corner: %.3f ns before delay" $offset]
+set delayed 0
+while {$offset < 1.05 && $delayed < 10} {
+  delay_root clk clk_register_delay_$delayed [$db findMaster sg13g2_buf_4]
+  set branch_input [[$block findInst sram_clock_root_buffer] findITerm A]
+  $branch_input disconnect
+  $branch_input connect $core_clock
+  incr delayed
+  estimate_parasitics -placement
+  set offset [slow_offset]
+}
 if {$offset < 1.0} {
-  error [format "the SRAM clock branch is too slow: lead %.3f ns" $offset]
+  error [format "the SRAM clock branch is too slow: lead %.3f ns with %d register delay cells" $offset $delayed]
 }
 
 set head [$block findInst sram_clock_root_buffer]
@@ -260,6 +263,26 @@ if {$added > 0} {
 global_connect
 puts [format "SRAM clock lead at the slow corner: %.3f ns with %d delay buffers" $offset $added]
 report_sram_clock_offsets [sram_clock_offsets]
+
+# REGISTER PORT CLOCK
+# In shift mode clk and reg_clk come from one tester waveform and are timed
+# together, while the tree builder balances each clock alone. The reg_clk
+# tree is therefore delayed at its root until its registers' mean arrival
+# matches the core clock's at the slow corner, which keeps the crossings
+# between the two out of hold repair.
+set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
+puts [format "reg_clk arrives %.3f ns before clk at the slow corner" $gap]
+set added 0
+foreach {master step} {sg13g2_dlygate4sd3_1 0.8 sg13g2_buf_2 0.08} {
+  while {$gap > $step && $added < 40} {
+    delay_root reg_clk reg_clk_delay_$added [$db findMaster $master]
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival clk] - [mean_arrival reg_clk]}]
+  }
+}
+puts [format "reg_clk arrives %.3f ns before clk with %d delay cells" $gap $added]
+
 
 # LEGALIZATION
 detailed_placement

@@ -178,7 +178,7 @@ if {$channel_rows < 12} {
 # field between them. With both columns at the east side, every bank's
 # traffic crossed the field's one edge beside the macros, and global routing
 # overflowed there by a third. Between each column and the core edge a
-# corridor without cells lets the channels empty at both ends: Metal4 over
+# corridor lets the channels empty at both ends: Metal4 over
 # the macros is taken by their supply pins, so wires reach the Metal5 tracks
 # over the macros only from outside them. The key and verdict pins reach the
 # field the same way.
@@ -230,7 +230,8 @@ odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$east_x + $sram_width}
 # Each channel keeps only the two rows of read capture registers along each
 # pin edge. Logic that the placer spread into the channels joined them across
 # the macros, and the global router found almost no vertical capacity there.
-# The middle rows stay free of cells for the whole flow.
+# The middle rows stay free of logic, and global placement makes the
+# blockages soft once the logic is placed.
 set capture_rows 2
 for {set tile 0} {$tile < 4} {incr tile} {
   set pin_edge [expr {$core_y0 + ($first_edge + $tile * $tile_pitch) * $row_height}]
