@@ -44,7 +44,8 @@ $(eval $(call flow_stamp,scan_stitch,flow/scripts/scan_stitch.tcl $(FLOW_COMMON)
 $(eval $(call flow_stamp,timing,flow/scripts/report_timing.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_place.hash))
 $(eval $(call flow_stamp,clock_tree,flow/scripts/clock_tree.tcl scripts/sram_clock_offset.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/scan_stitch.hash))
 $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/clock_tree.hash))
-$(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
+$(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
+$(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
 $(eval $(call flow_stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
 
 # SYNTHESIS
@@ -83,7 +84,10 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/clock_tree.hash | $(FLOW_RESULTS)/3_
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.hash | $(FLOW_RESULTS)/4_1_cts.odb
 	$(call flow_stage,global_route,5_1_grt)
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_1_grt_repair.odb: $(FLOW_STAMPS)/global_route_repair.hash | $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_stage,global_route_repair,5_1_grt_repair)
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS)/5_1_grt_repair.odb
 	$(call flow_stage,detail_route,5_2_route)
 
 # FILL, FINAL NETLIST AND GDS
@@ -101,7 +105,7 @@ $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_imag
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-route flow-final flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-final flow-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -110,6 +114,7 @@ flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_5_place_dp.odb
 flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-grt-repair: $(FLOW_RESULTS)/5_1_grt_repair.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-image: $(FLOW_WORK)/placed.png

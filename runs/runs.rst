@@ -246,11 +246,21 @@ standard-cell area, recorded from P6 on.
      - not routed
      - not routed
      - 960,006
+   * - R2
+     - global-route-split-columns
+     - global route and repair
+     - -0.101
+     - -0.148
+     - -0.043
+     - 4
+     - not routed
+     - 971,172
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
 ``placement_repair.rst`` and ``capture_registers.rst``, P6 to P12 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
-``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``. C4 and R1 ran
+``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
+``global_route_split.rst``. C4 and R1 ran
 on P12's RTL.
