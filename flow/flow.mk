@@ -46,7 +46,7 @@ $(eval $(call flow_stamp,clock_tree,flow/scripts/clock_tree.tcl scripts/sram_clo
 $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/clock_tree.hash))
 $(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
 $(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
-$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
+$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
 
 # SYNTHESIS
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.hash
