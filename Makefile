@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 .PHONY: all model bench lint ci ci-function ci-flow early check-floorplan signoff clean
 
-all: place
+all: flow-final
 
 # FLOW STAGES
 include flow/flow.mk

@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 stage = "6_final"                  # -D stage=3_5_place_dp judges the placed database
+variant = "base"                   # -D variant=NAME judges another flow variant
+workload = "test=workload"         # bench run whose activity gives power and IR drop
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nunatak_fw/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/nunatak_fw/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/nunatak_fw/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/nunatak_fw/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/nunatak_fw/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -30,11 +32,12 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
-# SUPPLY TAPS
+# SUPPLY TAPS AND WORKLOAD
 # Five taps per rail on each of the north and south edges, as the power grid
 # stage writes them. They follow the die until the outline is frozen, and the
 # floorplan check compares them with the pins.
 [power]
+workload = "$workload"
 sources.VDD = [["TopMetal1", 280.92, 5.00], ["TopMetal1", 280.92, 1912.72], ["TopMetal1", 856.26, 5.00], ["TopMetal1", 856.26, 1912.72], ["TopMetal1", 1431.62, 5.00], ["TopMetal1", 1431.62, 1912.72], ["TopMetal1", 2006.96, 5.00], ["TopMetal1", 2006.96, 1912.72], ["TopMetal1", 2582.32, 5.00], ["TopMetal1", 2582.32, 1912.72]]
 sources.VSS = [["TopMetal1", 294.42, 5.00], ["TopMetal1", 294.42, 1912.72], ["TopMetal1", 869.76, 5.00], ["TopMetal1", 869.76, 1912.72], ["TopMetal1", 1445.12, 5.00], ["TopMetal1", 1445.12, 1912.72], ["TopMetal1", 2020.46, 5.00], ["TopMetal1", 2020.46, 1912.72], ["TopMetal1", 2595.82, 5.00], ["TopMetal1", 2595.82, 1912.72]]
 
