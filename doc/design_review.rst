@@ -210,9 +210,9 @@ software workaround.
        of 0.17 ns at the fast corner would turn a 0.45 ns mean lead into a
        hold miss.
      - medium
-     - Open. The offset script is to report the earliest and the latest
-       launching register as well. Sign-off hold at both corners is the
-       judge.
+     - Open. The offset script reports the earliest and latest launching
+       register beside the mean. On C6 the earliest leads by 0.975 ns slow
+       and 0.402 ns fast. Sign-off hold at both corners is the judge.
      - Sign-off ``slack`` in every mode at the fast corner
      - open
    * - R3-4

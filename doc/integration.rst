@@ -32,9 +32,11 @@ Hand-off views
      - Scan chains, TAP instructions, BIST procedure and the SRAM pin
        pattern, with the chain report of the scan stage
 
-The views are built by the Makefile from the final database. The die size, cell count and slack are fixed by the RTL freeze
-and the sign-off run, not here. The estimate in the Specification,
-section Floorplan, gives a core of about 2,818 um by 1,878 um.
+The views are built by the Makefile from the final database. Today the
+finish stage writes the GDS, the DEF and the final netlist. The LEF, the
+Liberty views per mode and the SPEF are not written yet. At the RTL freeze
+the die is 2,876.64 um by 1,917.72 um (run P19), with the supply taps that
+the power grid stage lists.
 
 Ports
 -----
