@@ -1,0 +1,30 @@
+R3: the first detailed route
+============================
+
+R3 ran the detailed-route stage on R2's repaired database (eight threads,
+up to 64 iterations). The first iterations converged and then stalled::
+
+    [INFO DRT-0199]   Number of violations = 59663.
+    [INFO DRT-0199]   Number of violations = 24706.
+    [INFO DRT-0199]   Number of violations = 22689.
+    [INFO DRT-0199]   Number of violations = 3783.
+    [INFO DRT-0199]   Number of violations = 2334.
+    [INFO DRT-0199]   Number of violations = 2121.
+    [INFO DRT-0199]   Number of violations = 2038.
+    [INFO DRT-0199]   Number of violations = 1984.
+    [INFO DRT-0199]   Number of violations = 1949.
+    [INFO DRT-0199]   Number of violations = 1889.
+
+At about 50 fewer markers for each iteration of three to four minutes, it
+would not have ended before its 64th iteration, so it was stopped after the
+tenth. The report of the fifth iteration holds 1,992 shorts and 129 spacing
+markers. 1,435 of the shorts are on Metal5 and 403 on Metal4, and 1,498 of
+all markers lie in the west column between y = 600 and 800 um, around the
+channel of connection bank 0. Binned by 20 um, they sit in two bands over the
+macros just outside that channel, at y = 660 to 680 um (below it) and 760 to
+780 um (above it), along its whole length. Their nets are channel wiring
+(``conn_entry_bank``, write data), key inputs from the west pins
+(``key_data``) and branches of the register clock tree. The Metal5 supply
+straps lie at y = 665.28 and 766.08 um, in those bands. The global route had
+no overflow there, so its capacity on Metal5 over the macro edges is larger
+than the detailed router finds.
