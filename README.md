@@ -96,7 +96,7 @@ needs rumur and a C compiler.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a090de, the RTL of runs P19 to R4. Later RTL
+The RTL is frozen at commit 3a090de, the RTL of runs P19 to R3. Later RTL
 changes need a reason from a report, a review finding or a failing test,
 named in the commit.
 
@@ -105,7 +105,7 @@ named in the commit.
 - Detailed routing does not converge: about 1,900 markers stay, mostly
   Metal5 shorts over the macros along both edges of the channel of
   connection bank 0, where the Metal5 supply straps also run (run R3). The
-  routed database of R4 keeps its markers. The global route's capacity on
+  global route's capacity on
   Metal5 over the macro edges, the west pins' entry over the west column and
   the strap positions near the channels are the places to look first.
 - The full sign-off run on a routed database, with every failure in
