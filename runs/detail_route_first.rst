@@ -1,5 +1,5 @@
-R3: the first detailed route
-============================
+R3 and R4: the first detailed routes
+====================================
 
 R3 ran the detailed-route stage on R2's repaired database (eight threads,
 up to 64 iterations). The first iterations converged and then stalled::
@@ -28,3 +28,26 @@ macros just outside that channel, at y = 660 to 680 um (below it) and 760 to
 straps lie at y = 665.28 and 766.08 um, in those bands. The global route had
 no overflow there, so its capacity on Metal5 over the macro edges is larger
 than the detailed router finds.
+
+R4: to the fifteenth iteration
+------------------------------
+
+R4 ran the same stage on the same database with the last iteration set to
+15 (``DETAILED_ROUTE_END_ITERATION``, seven threads), so that the rest of
+the flow and the full sign-off run could judge a routed database however
+many markers remained. Its first ten iterations repeated R3's counts
+exactly, and the last five went on down::
+
+    59663 24706 22689 3783 2334 2121 2038 1984 1949 1889 1692 1584 1453 1379 1279 1252
+
+Of the last 1,252 markers, 984 are Metal5 shorts and 213 Metal4 shorts,
+and 1,072 lie in the same bands around the channel of connection bank 0.
+After ``Complete detail routing`` (2 h 34 min) the router stopped with an
+error before the stage wrote its database::
+
+    [ERROR DRT-0300] Preferred access point is not found
+    Error: detail_route.tcl, 21 DRT-0300
+
+The routed result was lost. The stage now catches such an error, writes the
+database as ``5_2_route_unfinished.odb`` for inspection and still fails.
+The cause of DRT-0300 was not found.

@@ -18,7 +18,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set route_options [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_options
+# A run that stopped with 1,252 markers ended in DRT-0300 after its last
+# iteration, before the database was written. The routed database is then
+# written for inspection as unfinished, and the stage still fails.
+if {[catch {detailed_route {*}$route_options} message]} {
+  write_db $::env(RESULTS_DIR)/5_2_route_unfinished.odb
+  error "detailed route stopped: $message"
+}
 
 # ANTENNAS
 # Long nets that the router changed can break the antenna rule again, so the
