@@ -1,5 +1,5 @@
-R3 and R4: the first detailed routes
-====================================
+R3 to R5: the first detailed routes
+==================================
 
 R3 ran the detailed-route stage on R2's repaired database (eight threads,
 up to 64 iterations). The first iterations converged and then stalled::
@@ -51,3 +51,19 @@ error before the stage wrote its database::
 The routed result was lost. The stage now catches such an error, writes the
 database as ``5_2_route_unfinished.odb`` for inspection and still fails.
 The cause of DRT-0300 was not found.
+
+R5: to the third iteration
+--------------------------
+
+R5 repeated the stage with the last iteration set to 3 on fourteen threads,
+to reach a routed database sooner. Its counts matched R3's (59663, 24706,
+22689, 3783) and it reached ``Complete detail routing`` after 31 minutes.
+It then aborted in Tcl, at 5.3 GB of 47 GB, before the database was
+written, and the catch around the router never got control::
+
+    Error: out of memory.Signal 6 received
+
+Neither R4 nor R5 left the maze log that the stage asked for with
+``-output_maze``, and both failed at the point where it would be written.
+The stage no longer asks for it. Whether that was the cause is not known
+yet.
