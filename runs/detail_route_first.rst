@@ -1,5 +1,5 @@
 R3 to R5: the first detailed routes
-==================================
+===================================
 
 R3 ran the detailed-route stage on R2's repaired database (eight threads,
 up to 64 iterations). The first iterations converged and then stalled::

@@ -16,10 +16,11 @@ detailed routing, fill and GDS: split tile columns with the logic field
 between them, placement-ordered scan, a clock tree with its own SRAM clock
 branch, global routing with a timing-repair stage, detailed routing and
 fill. Global routing has no overflow left after repair (run R2), but the
-detailed router stalls at about 1,900 markers around the channel of
-connection bank 0 (run R3). A route that stops at its 15th iteration, and
-the full sign-off run on it, have not finished yet, so no figure below
-comes from sign-off on a routed database.
+detailed router stalls at about 1,250 to 1,900 markers around the channel
+of connection bank 0 (runs R3 and R4), and two shortened runs ended after
+routing without writing their database (runs R4 and R5). So there is no
+routed database yet, and no timing, power, IR drop, DRC or LVS figure below
+comes from sign-off.
 
 ## Targets and results
 
@@ -96,16 +97,17 @@ needs rumur and a C compiler.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a090de, the RTL of runs P19 to R3. Later RTL
+The RTL is frozen at commit 3a090de, the RTL of runs P19 to R5. Later RTL
 changes need a reason from a report, a review finding or a failing test,
 named in the commit.
 
 ## Open items
 
-- Detailed routing does not converge: about 1,900 markers stay, mostly
-  Metal5 shorts over the macros along both edges of the channel of
-  connection bank 0, where the Metal5 supply straps also run (run R3). The
-  global route's capacity on
+- Detailed routing does not converge: 1,252 markers stay after 15
+  iterations, mostly Metal5 shorts over the macros along both edges of the
+  channel of connection bank 0, where the Metal5 supply straps also run
+  (runs R3 and R4). Runs R4 and R5 ended after routing, in DRT-0300 and in a
+  Tcl abort, before the database was written. The global route's capacity on
   Metal5 over the macro edges, the west pins' entry over the west column and
   the strap positions near the channels are the places to look first.
 - The full sign-off run on a routed database, with every failure in
