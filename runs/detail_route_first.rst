@@ -65,5 +65,9 @@ written, and the catch around the router never got control::
 
 Neither R4 nor R5 left the maze log that the stage asked for with
 ``-output_maze``, and both failed at the point where it would be written.
-The stage no longer asks for it. Whether that was the cause is not known
-yet.
+The stage no longer asks for it. R6 then repeated R5 without the maze log:
+the same counts, ``Complete detail routing`` after about 45 minutes, and the
+same abort. So the maze log was not the cause, and the cause is not known.
+The next step is to run the router from a plain session on a smaller part
+of the design and watch the memory of the Tcl interpreter after it
+returns.

@@ -282,6 +282,15 @@ standard-cell area, recorded from P6 on.
      - 0
      - 3,783
      - 971,172
+   * - R6
+     - detailed-route-3-no-maze-log
+     - detailed route, aborted after iteration 3
+     - 
+     - 
+     - 
+     - 0
+     - 3,783
+     - 971,172
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -289,5 +298,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R5 in ``detail_route_first.rst``. C4 and R1 ran
+``global_route_split.rst``, R3 to R6 in ``detail_route_first.rst``. C4 and R1 ran
 on P12's RTL.

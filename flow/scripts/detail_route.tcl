@@ -17,11 +17,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1]
-# Two runs ended after their last iteration, before the database was
-# written, one in DRT-0300 and one in a Tcl out-of-memory abort at 5.3 GB,
-# and neither left the maze log that was asked for. The maze log is no
-# longer written. After an error the database is written for inspection
-# as unfinished, and the stage still fails.
+# Three runs ended after their last iteration, before the database was
+# written, one in DRT-0300 and two in a Tcl out-of-memory abort at 5.3 GB.
+# After an error that the router returns, the database is written for
+# inspection as unfinished, and the stage still fails.
 if {[catch {detailed_route {*}$route_options} message]} {
   write_db $::env(RESULTS_DIR)/5_2_route_unfinished.odb
   error "detailed route stopped: $message"

@@ -17,8 +17,8 @@ between them, placement-ordered scan, a clock tree with its own SRAM clock
 branch, global routing with a timing-repair stage, detailed routing and
 fill. Global routing has no overflow left after repair (run R2), but the
 detailed router stalls at about 1,250 to 1,900 markers around the channel
-of connection bank 0 (runs R3 and R4), and two shortened runs ended after
-routing without writing their database (runs R4 and R5). So there is no
+of connection bank 0 (runs R3 and R4), and three shortened runs ended after
+routing without writing their database (runs R4 to R6). So there is no
 routed database yet, and no timing, power, IR drop, DRC or LVS figure below
 comes from sign-off.
 
@@ -97,7 +97,7 @@ needs rumur and a C compiler.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a090de, the RTL of runs P19 to R5. Later RTL
+The RTL is frozen at commit 3a090de, the RTL of runs P19 to R6. Later RTL
 changes need a reason from a report, a review finding or a failing test,
 named in the commit.
 
@@ -106,7 +106,7 @@ named in the commit.
 - Detailed routing does not converge: 1,252 markers stay after 15
   iterations, mostly Metal5 shorts over the macros along both edges of the
   channel of connection bank 0, where the Metal5 supply straps also run
-  (runs R3 and R4). Runs R4 and R5 ended after routing, in DRT-0300 and in a
+  (runs R3 and R4). Runs R4 to R6 ended after routing, in DRT-0300 and in a
   Tcl abort, before the database was written. The global route's capacity on
   Metal5 over the macro edges, the west pins' entry over the west column and
   the strap positions near the channels are the places to look first.
