@@ -8,9 +8,11 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SCRIPTS = $(CURDIR)/flow/scripts
 FLOW_MODES = func shift capture bist
 
-# Runs are repeatable only at a fixed thread count.
+# Runs are repeatable only at a fixed thread count, so a run's record names
+# the count that it was given.
+FLOW_CORES ?= 8
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
 # An SDC name that matches nothing is only a warning in OpenSTA, so a stage
 # fails when its log holds one.

@@ -8,17 +8,34 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # A run that has not converged by the last iteration stops there and leaves
-# its markers in the report, rather than running on.
-set iterations 64
+# its markers in the report, rather than running on. Twelve iterations: in a
+# fifteen-iteration route of this database the markers fell from 1,453 after
+# the twelfth to 1,252 after the fifteenth, which took as long as the first
+# twelve, all in the channel of connection bank 0 (runs/detail_route_first.rst).
+set iterations 12
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   set iterations $::env(DETAILED_ROUTE_END_ITERATION)
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# STALE ACCESS POINTS
+# The global route stage stored pin access points in the database, taken with
+# the SRAMs as plain cells and before its repair moved and added cells. The
+# router read them back and ended in DRT-0300 ("Preferred access point is not
+# found") or an out-of-memory abort when writing its result. On this database
+# with all but one net in 200 removed, the error came back after one
+# iteration in five minutes, and with the stored points removed first the
+# same run wrote its database. The router finds its own access points.
+set block [ord::get_db_block]
+set stale_points [$block getAccessPoints]
+puts "Removing [llength $stale_points] stored pin access points"
+foreach point $stale_points {
+  odb::dbAccessPoint_destroy $point
+}
+
 set route_options [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1]
-# Three runs ended after their last iteration, before the database was
-# written, one in DRT-0300 and two in a Tcl out-of-memory abort at 5.3 GB.
 # After an error that the router returns, the database is written for
 # inspection as unfinished, and the stage still fails.
 if {[catch {detailed_route {*}$route_options} message]} {
