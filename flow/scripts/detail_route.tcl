@@ -13,9 +13,6 @@ if {![grt::have_routes]} {
 # the twelfth to 1,252 after the fifteenth, which took as long as the first
 # twelve, all in the channel of connection bank 0 (runs/detail_route_first.rst).
 set iterations 12
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  set iterations $::env(DETAILED_ROUTE_END_ITERATION)
-}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
