@@ -32,11 +32,18 @@ Hand-off views
      - Scan chains, TAP instructions, BIST procedure and the SRAM pin
        pattern, with the chain report of the scan stage
 
-The views are built by the Makefile from the final database. Today the
-finish stage writes the GDS, the DEF and the final netlist. The LEF, the
-Liberty views per mode and the SPEF are not written yet. At the RTL freeze
-the die is 2,876.64 um by 1,917.72 um (run P19), with the supply taps that
-the power grid stage lists.
+The views are built by ``make views`` from the final database, into the
+``views`` folder beside it. The SPEF of each corner comes from the kit's
+nominal extraction rules, with the capacitance taken 1.12 times at the slow
+corner and 0.88 times at the fast corner, as at sign-off. Each Liberty view
+is timed on the SPEF of its own corner. It leaves out the SDC's input
+driver and the on-chip variation derates, which the chip top applies
+itself. The LEF obstructs Metal1 to TopMetal1 over the block, so the chip
+routes over it on TopMetal2 only, and gives VDD and VSS as the TopMetal1
+taps on the north and south edges. The mode SDCs source the sign-off
+command's ``sdc.tcl``, which gives the mean clock arrival that the port
+budgets count from. At the RTL freeze the die is 2,876.64 um by 1,917.72 um
+(run P19), with the supply taps that the power grid stage lists.
 
 Ports
 -----

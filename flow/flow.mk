@@ -7,6 +7,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/nunatak_fw/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SCRIPTS = $(CURDIR)/flow/scripts
 FLOW_MODES = func shift capture bist
+FLOW_CORNERS = slow fast
 
 # Runs are repeatable only at a fixed thread count, so a run's record names
 # the count that it was given.
@@ -49,6 +50,7 @@ $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMO
 $(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
 $(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
 $(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
+$(eval $(call flow_stamp,views,flow/scripts/write_views.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/finish.hash))
 
 # SYNTHESIS
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.hash
@@ -96,6 +98,40 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_2_route.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
 
+# HAND-OFF VIEWS
+# Each SPEF and each timing view has an openroad session of its own, so that
+# one corner is loaded at a time. The timing views of a corner read its SPEF.
+FLOW_VIEWS = $(FLOW_RESULTS)/views
+FLOW_VIEW_FILES = nunatak_fw.gds nunatak_fw.v nunatak_fw.lef clocks_and_ports.tcl \
+  $(foreach corner,$(FLOW_CORNERS),nunatak_fw_$(corner).spef) \
+  $(foreach mode,$(FLOW_MODES),$(mode).sdc $(foreach corner,$(FLOW_CORNERS),nunatak_fw_$(mode)_$(corner).lib))
+
+$(FLOW_VIEWS)/nunatak_fw.gds $(FLOW_VIEWS)/nunatak_fw.v: $(FLOW_VIEWS)/nunatak_fw.%: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.$* $@
+
+$(FLOW_VIEWS)/nunatak_fw.lef: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_final.odb
+	$(call flow_stage,write_views,6_views_lef,VIEW=lef)
+
+$(FLOW_VIEWS)/nunatak_fw_%.spef: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_final.odb
+	$(call flow_stage,write_views,6_views_spef_$*,VIEW=spef VIEW_CORNER=$*)
+
+define flow_timing_view
+$(FLOW_VIEWS)/nunatak_fw_$(1)_$(2).lib: $(FLOW_STAMPS)/views.hash $(FLOW_VIEWS)/nunatak_fw_$(2).spef | $(FLOW_RESULTS)/6_final.odb
+	$$(call flow_stage,write_views,6_views_$(1)_$(2),VIEW=liberty VIEW_MODE=$(1) VIEW_CORNER=$(2))
+endef
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_timing_view,$(mode),$(corner)))))
+
+# The mode SDCs source clocks_and_ports.tcl from their own folder, so it is
+# handed off beside them.
+$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/clocks_and_ports.tcl: constraints/clocks_and_ports.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
 # PLACED TIMING
 $(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(call flow_stage,report_timing,3_timing_$*,TIMING_MODE=$* TIMING_DATABASE=3_5_place_dp.odb)
@@ -107,7 +143,7 @@ $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_imag
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-final flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-final flow-views flow-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -119,6 +155,7 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-grt-repair: $(FLOW_RESULTS)/5_1_grt_repair.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
+flow-views: $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 flow-image: $(FLOW_WORK)/placed.png
 flow-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_5_place_dp_$(mode).summary)
 	@cat $^
@@ -133,5 +170,6 @@ flow-check-fails: $(FLOW_RESULTS)/3_5_place_dp.odb
 
 # PROJECT TARGETS
 PLACED_ODB := $(FLOW_RESULTS)/3_6_scan_stitch.odb
-.PHONY: place
+.PHONY: place views
 place: flow-place $(FLOW_RESULTS)/3_6_scan_stitch.odb
+views: flow-views

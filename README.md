@@ -66,6 +66,7 @@ which must fail. Other targets:
 | `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, fill with the final netlist and GDS; `make` alone runs to `flow-final` |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
+| `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
 | `make flow-timing` | placed timing of the four modes |
 | `make signoff` | the whole sign-off run |
 
