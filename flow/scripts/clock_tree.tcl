@@ -328,6 +328,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 report_mode shift
 
+gather_port_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

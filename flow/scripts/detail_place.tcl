@@ -11,9 +11,11 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 # Legalizing moves cells far enough to leave a few slow edges, so the
 # electrical repair runs again on the legal placement and its buffers are
 # legalized in turn.
+gather_port_cells
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+gather_port_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -34,6 +34,7 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 
 # PINS
 constrain_pin_sides
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -corner_avoidance 20
+place_west_pins
 
 # PLACEMENT
 set placement_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -111,6 +112,8 @@ foreach macro $macros {
   }
   puts "[$macro getName]: $index capture registers under the output pins"
 }
+
+gather_port_cells
 
 # CONSTRAINT CHECK
 # Every endpoint must be constrained and every register clocked. The reset

@@ -26,6 +26,7 @@ set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 proc legalize {} {
   global sram_master
   $sram_master setType BLOCK
+  gather_port_cells
   detailed_placement
   $sram_master setType CORE
 }

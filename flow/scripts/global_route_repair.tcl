@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 proc legalize {} {
   global sram_master
   $sram_master setType BLOCK
+  gather_port_cells
   detailed_placement
   $sram_master setType CORE
 }

@@ -75,3 +75,133 @@ proc constrain_pin_sides {} {
   set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" \
     [expr {[ord::dbu_to_microns $field_x0] + 20.0}] [expr {[ord::dbu_to_microns $field_x1] - 40.0}]]
 }
+
+# WEST PINS ON METAL5
+# Only Metal5 crosses the west tile column, so the key and verdict pins are
+# put on Metal5 and spread along the whole west edge. Their wires then run
+# straight over the macros instead of crowding into the channel of connection
+# bank 0, which faced the pins that the pin placer had bunched there. Each pin
+# takes the free Metal5 track nearest its share of the edge, over a west
+# column macro and clear of the supply straps, in the order of the cells that
+# it connects to. Tracks over the channels are left to the channels' own
+# east-west wiring.
+proc place_west_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set track [ord::microns_to_dbu 0.42]
+  set clearance [ord::microns_to_dbu 0.63]
+  set macro_margin [ord::microns_to_dbu 2.0]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box xMax] > $centre} continue
+    lappend spans [list [expr {[$box yMin] + $macro_margin}] [expr {[$box yMax] - $macro_margin}]]
+  }
+
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
+        lappend straps [list [expr {[$wire yMin] - $clearance}] [expr {[$wire yMax] + $clearance}]]
+      }
+    }
+  }
+  set free_tracks {}
+  for {set y [expr {[$core yMin] / $track * $track}]} {$y < [$core yMax]} {incr y $track} {
+    set allowed 0
+    foreach span $spans {
+      if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+        set allowed 1
+        break
+      }
+    }
+    foreach strap $straps {
+      if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} {
+        set allowed 0
+        break
+      }
+    }
+    if {$allowed} {
+      lappend free_tracks $y
+    }
+  }
+
+  set ports {}
+  foreach port [get_ports {key_valid key_data[*] key_ready verdict_valid verdict_data[*] verdict_ready}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set y_sum 0
+    set count 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    lappend ports [list [$bterm getName] [expr {$count ? $y_sum / $count : 0}]]
+  }
+  set ports [lsort -integer -index 1 $ports]
+
+  set slot_count [llength $ports]
+  set track_count [llength $free_tracks]
+  set used -1
+  for {set index 0} {$index < $slot_count} {incr index} {
+    set slot [expr {max($used + 1, int(($index + 0.5) * $track_count / $slot_count))}]
+    set used $slot
+    set y [ord::dbu_to_microns [lindex $free_tracks $slot]]
+    place_pin -pin_name [lindex $ports $index 0] -layer Metal5 \
+      -location [list 0.36 $y] -pin_size {0.72 0.2} -force_to_die_boundary
+  }
+  puts [format "West pins: %d on Metal5 over %d free tracks" $slot_count $track_count]
+}
+
+# PORT CELLS
+# Hold repair puts its delay cells on a port net halfway between the pin and
+# the port buffer, which on the west edge is over the macros, and they were
+# legalized into the nearest channel. Every buffer and delay cell in a
+# single-load chain from a west port is moved onto the chain's first other
+# cell, and the next legalization sets it beside that cell.
+proc gather_port_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [get_ports {key_valid key_data[*] key_ready verdict_valid verdict_data[*] verdict_ready}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set chain {}
+    set anchor {}
+    while {$anchor eq {}} {
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {[lsearch -exact $chain [$iterm getInst]] < 0} {
+          lappend others $iterm
+        }
+      }
+      if {[llength $others] != 1} {
+        set anchor [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        break
+      }
+      set inst [[lindex $others 0] getInst]
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set anchor $inst
+        break
+      }
+      lappend chain $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
+    }
+    if {$anchor eq {}} continue
+    lassign [$anchor getLocation] x y
+    foreach inst $chain {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Port cells moved: $moved"
+}
