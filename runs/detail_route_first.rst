@@ -68,6 +68,29 @@ Neither R4 nor R5 left the maze log that the stage asked for with
 The stage no longer asks for it. R6 then repeated R5 without the maze log:
 the same counts, ``Complete detail routing`` after about 45 minutes, and the
 same abort. So the maze log was not the cause, and the cause is not known.
-The next step is to run the router from a plain session on a smaller part
-of the design and watch the memory of the Tcl interpreter after it
-returns.
+
+R7: stored access points removed
+--------------------------------
+
+The global route stage runs ``pin_access`` before routing, with the SRAMs
+typed as plain cells, and its repair then moves and adds cells. Those access
+points stay in the database. We thinned R2's database to one signal net in
+200 and ran the router to its first iteration on eight threads: it ended in
+the same DRT-0300 after five minutes. With the 9,350 stored points destroyed
+first, the same run wrote its database. The stage now removes them before
+routing (9,630 on R2's database).
+
+R7 ran the stage so changed on R2's database, on fourteen threads. Its
+counts differ from R3's from the first iteration on, since the router now
+finds every access point itself::
+
+    59375 24661 22877 3728 2452 2197 2123 2056 2008 1953 1793 1597 1446 1352
+
+The stage's limit of twelve iterations did not hold, because the platform
+exports its own default of 64 for the variable that the stage read, so R7
+was stopped in its fifteenth iteration and wrote no database. Whether the
+full run now writes its result was therefore not seen on this database. The
+stage now keeps its own limit. In its report after the tenth iteration,
+1,421 of the 1,793 markers lie in the west column between y = 600 and
+800 um, where R4's did, so routing went on from the changed floorplan of R8
+(``west_pins_metal5.rst``).
