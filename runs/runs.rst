@@ -291,6 +291,51 @@ standard-cell area, recorded from P6 on.
      - 0
      - 3,783
      - 971,172
+   * - R7
+     - detailed-route-access-points
+     - detailed route, stopped in iteration 14
+     - 
+     - 
+     - 
+     - 4
+     - 1,352
+     - 971,172
+   * - P20
+     - metal5-west-pins
+     - scan stitching
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 826,007
+   * - C7
+     - clock-tree-metal5-pins
+     - clock tree
+     - 0.001
+     - 0.000
+     - -0.208
+     - not routed
+     - not routed
+     - 951,965
+   * - R8
+     - global-route-metal5-pins
+     - global route and repair
+     - -0.061
+     - -0.061
+     - -0.040
+     - 0
+     - not routed
+     - 961,781
+   * - R9
+     - detailed-route-metal5-pins
+     - detailed route, fill, GDS, full sign-off (F1)
+     - -2.255
+     - -630.7
+     - -0.005
+     - 0
+     - 283 (router), 3,191 (deck)
+     - 961,781
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -298,5 +343,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R6 in ``detail_route_first.rst``. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R9 and the full sign-off F1 in ``west_pins_metal5.rst``. C4 and R1 ran
 on P12's RTL.

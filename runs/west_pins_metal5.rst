@@ -75,3 +75,52 @@ The clock-lead figures are placement estimates from the clock tree stage.
 The fastest SRAM clock pin at the fast corner leads by 0.445 ns, 5 ps short of
 the 0.45 ns that the plan asks for. Scan shift passed on P20's stitched
 database (8 passed, 0 failed, ``scripts/scan_shift.sh``).
+
+R9: detailed route
+------------------
+
+R9 ran the detailed-route stage on R8's database (fourteen threads, twelve
+iterations, stored access points removed). It converged much further than
+R7 on the old floorplan and wrote its database, so the access-point fix
+holds on the whole design::
+
+    R7: 59375 24661 22877 3728 2452 2197 2123 2056 2008 1953 1793 1597 1446 1352 (stopped)
+    R9: 56369 23642 21353 2478  947  739  638  594  527  499  361  325  283
+
+It took 52 minutes. Of the 283 markers left, 239 are Metal5 and Metal4
+shorts, and 135 involve VDD or VSS (signal wires against the Metal5 straps
+and the macros' Metal4 supply pins). They are spread over the four
+connection-bank channels, about 80 in each column's middle two rows, and no
+longer gather at one channel. Since markers remained, the stage inserted no
+antenna diodes, and check_antennas finds 787 nets (882 pins) over the
+limit. The finish stage then wrote the fill, the final netlist and the GDS.
+
+F1: full sign-off on R9
+-----------------------
+
+``signoff run signoff/nunatak_fw.toml -j 10 --record`` on R9's final
+database (commit 2f3e9dd, written to ``runs/signoff.csv``) ended in::
+
+    SIGNOFF FAIL nunatak_fw (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical
+
+Passed: design, size, bench, structure, placement, grid, macros, coverage,
+equiv, crossings, parasitics, corners, exceptions, constrained, sdc,
+gatesim (all runs on the final netlist), power (67.07 mW on the traffic
+workload), mutants, rtl, ir (0.28% against 1.6%), goals and faults. The
+lock was not compared, since the run stood outside the project's usual
+folder. Each failure stands in ``signoff/pending``.
+
+The setup miss (-2.255 ns, 1,428 endpoints) comes from wire capacitance.
+On the worst nets the extracted wire capacitance is 1.6 to 2.7 times the
+global-route estimate (``g_conn[2].u_bank.u_sram_hi.write_data[18]``
+0.117 pF estimated, 0.317 pF extracted). A least-squares fit of the slow
+extraction over 22,794 nets longer than 50 um gives 0.191, 0.221, 0.231 and
+0.207 fF/um on Metal2 to Metal5, against the platform's 0.169, 0.183, 0.166
+and 0.086. The next flow run uses the fitted values. Of the deck's 3,191
+markers, 3,181 are TopVia1 width and Metal5 space along the TopMetal1
+straps of the supply grid, a grid fault that the earlier checks did not
+show. The IR drop was measured on the traffic workload only; the BIST
+workload was not run.
+
+``runs/routed.png`` shows R9's final layout, with the Metal5 wires of the
+key pins across the west column.

@@ -11,16 +11,12 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-The block is **not signed off**. The make flow now runs from synthesis to
-detailed routing, fill and GDS: split tile columns with the logic field
-between them, placement-ordered scan, a clock tree with its own SRAM clock
-branch, global routing with a timing-repair stage, detailed routing and
-fill. Global routing has no overflow left after repair (run R2), but the
-detailed router stalls at about 1,250 to 1,900 markers around the channel
-of connection bank 0 (runs R3 and R4), and three shortened runs ended after
-routing without writing their database (runs R4 to R6). So there is no
-routed database yet, and no timing, power, IR drop, DRC or LVS figure below
-comes from sign-off.
+The block is **not signed off**. The make flow runs from synthesis to
+detailed routing, fill and GDS, and the full sign-off run has been made on
+its routed database (run F1 on run R9, `signoff run signoff/nunatak_fw.toml`,
+figures in `runs/signoff.csv`). It ends in SIGNOFF FAIL: 22 checks pass, and
+routing, antenna, drc, lvs, slack, clocks and electrical fail. Each failure
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,20 +27,20 @@ comes from sign-off.
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | global-route estimates: func setup -0.101 ns (TNS -0.148), hold -0.043 ns at fast; sign-off below | run R2 |
-| Hold buffers under 10% of cell area | 0.41% after the clock tree | `scripts/hold_buffers.py`, run C6 |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.128 to 1.148 ns slow, 0.478 to 0.499 ns fast, placement estimates | `scripts/sram_clock_offset.py`, run C6 |
-| Static IR drop within 2% at 1.25 times the greater power | not measured yet | |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P19 |
-| Scan shift through every chain | 8 passed, 0 failed on the global-routed database of R2 | `scripts/scan_shift.sh` |
+| Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets | `signoff`, run F1 |
+| Hold buffers under 10% of cell area | 0.41% after the clock tree of C6; not measured on R9 | `scripts/hold_buffers.py`, run C6 |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.072 to 1.160 ns slow, 0.445 to 0.488 ns fast (5 ps short), placement estimates; not measured with extracted parasitics | clock tree stage, run C7 |
+| Static IR drop within 2% at 1.25 times the greater power | 0.28% (limit 1.6%) at 67.07 mW on the traffic workload; the BIST workload not yet run | `signoff`, run F1 |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P20 |
+| Scan shift through every chain | 8 passed, 0 failed on the stitched database of P20; not yet on the final netlist | `scripts/scan_shift.sh` |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of R2 | `scripts/xcheck.sh` |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL (bench runs `tap_bist`, `bist_trst`, `bist_fault`); not yet on the final netlist | `signoff --only bench,gatesim` |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist of R9 (all bench runs, `tap_bist` among them) | `signoff`, run F1 |
 
-Sign-off groups run on this RTL: lock, design, bench, coverage (99.6% of
-lines, 99.1% of branches), mutants (29 of 30, and 20 of 20 in control
-logic) and the early checks on the stitched database of P19 (sdc,
-constrained, exceptions). Timing at sign-off, layout, power, IR drop, DRC
-and LVS have not been run on a routed database yet.
+Checks that pass in run F1: design, size, bench, coverage (99.6% of lines,
+99.1% of branches), mutants (29 of 30, 20 of 20 in control logic),
+structure, equiv, rtl, crossings, gatesim, placement, grid, macros,
+parasitics, corners, sdc, constrained, exceptions, power, ir, goals and
+faults. The lock was not compared in that run; CI compares it.
 
 ## Building and testing
 
@@ -98,21 +94,29 @@ needs rumur and a C compiler.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a090de, the RTL of runs P19 to R6. Later RTL
+The RTL is frozen at commit 3a090de, the RTL of runs P19 to R9. Later RTL
 changes need a reason from a report, a review finding or a failing test,
 named in the commit.
 
 ## Open items
 
-- Detailed routing does not converge: 1,252 markers stay after 15
-  iterations, mostly Metal5 shorts over the macros along both edges of the
-  channel of connection bank 0, where the Metal5 supply straps also run
-  (runs R3 and R4). Runs R4 to R6 ended after routing, in DRT-0300 and in a
-  Tcl abort, before the database was written. The global route's capacity on
-  Metal5 over the macro edges, the west pins' entry over the west column and
-  the strap positions near the channels are the places to look first.
-- The full sign-off run on a routed database, with every failure in
-  `signoff/pending`, and an ECO stage for the last violations.
+- Setup at sign-off misses by 2.255 ns on the long buses to the tiles. The
+  platform's wire capacitance for Metal5 is less than half of what the
+  extraction gives over the macros, so the flow repaired against
+  optimistic estimates (run F1). Values fitted to that extraction are the
+  next flow run's, not yet landed.
+- Detailed routing leaves 283 markers after twelve iterations (run R9),
+  which also gives the LVS shorts, and no antenna diodes go in while
+  markers remain (787 nets). An ECO stage on the routed database for the
+  last markers, diodes and timing is not written yet.
+- The deck finds TopVia1 width and Metal5 space markers along the TopMetal1
+  straps of the supply grid (3,181 of 3,191, run F1). Their cause in the
+  grid script is not found yet.
+- IR drop on the BIST workload, the greater of the two powers as the
+  `[power]` workload, scan shift and the four-state check on the final
+  netlist, and the SRAM clock offsets with extracted parasitics.
+- The hand-off views (`make views`) are tested on a global-routed
+  database only.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
