@@ -10,7 +10,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SYNTHESIS BUFFERS

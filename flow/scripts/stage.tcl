@@ -16,8 +16,37 @@ proc open_stage {database {mode flow}} {
   read_libraries
   read_db $::env(RESULTS_DIR)/$database
   read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_parasitics
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# WIRE PARASITICS
+# The platform's layer values give Metal5 0.086 fF/um. Fitted to the
+# extraction of run R9 over 22,794 routed nets longer than 50 um, Metal5
+# carries 0.207 fF/um at the slow corner, since most of it runs over the
+# macros' Metal4 obstruction, and Metal4 0.231. With the platform's values the
+# long buses to the tiles were 2 ns short at sign-off while the global-route
+# estimate showed them met. The fitted capacitances are set for each corner,
+# with sign-off's spread of 1.12 and 0.88 on the extraction rules, and their
+# average weighted by routed length is the placement estimate. Resistances
+# stay the platform's, restated because each command sets both values.
+proc set_wire_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set layers {
+    Metal2 2.53519e-3 1.906e-4
+    Metal3 1.54329e-3 2.212e-4
+    Metal4 6.31424e-4 2.314e-4
+    Metal5 6.84051e-4 2.070e-4
+  }
+  set average 2.132e-4
+  foreach {corner scale} {slow 1.0 fast 0.7857} {
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259e-3 -capacitance [expr {$average * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603e-3 -capacitance [expr {$average * $scale}]
+  }
 }
 
 # AREA
