@@ -336,6 +336,15 @@ standard-cell area, recorded from P6 on.
      - 0
      - 283 (router), 3,191 (deck)
      - 961,781
+   * - R10
+     - fitted-wire-capacitance
+     - global route and repair; detailed route not finished
+     - -0.308
+     - -6.948
+     - 0.050
+     - 6
+     - not routed
+     - 1,029,246
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -343,5 +352,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R9 and the full sign-off F1 in ``west_pins_metal5.rst``. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``. C4 and R1 ran
 on P12's RTL.

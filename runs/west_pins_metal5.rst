@@ -124,3 +124,44 @@ workload was not run.
 
 ``runs/routed.png`` shows R9's final layout, with the Metal5 wires of the
 key pins across the west column.
+
+P21 to R10: fitted wire capacitance
+-----------------------------------
+
+P21 to R10 ran the whole flow from the floorplan on eight threads with the
+fitted wire capacitance of F1 (commit 33d3b89 of the same scripts). The
+repair now sees the long buses as the extraction does, and it needs more
+cells to meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P20 to R8 (platform values)
+     - P21 to R10 (fitted values)
+   * - Placed cells, area
+     - 45,442, 826,007 um2
+     - 46,942, 851,821 um2 (60.1%)
+   * - Clock tree, func setup after repair
+     - +0.001 ns
+     - -0.354 ns (TNS -30.5)
+   * - Global route, func setup at the start of its stage
+     - -1.546 ns
+     - -2.885 ns (TNS -1,612)
+   * - After the repair stage, func setup (TNS), fast hold
+     - -0.061 (-0.061), -0.040 ns
+     - -0.308 (-6.948), +0.050 ns
+   * - Global route overflow
+     - 0
+     - 6
+   * - Cells, area after the repair stage
+     - 49,231, 961,781 um2
+     - 52,085, 1,029,246 um2
+
+R8's -0.061 ns became -2.255 ns at sign-off, so R10's -0.308 ns with the
+fitted values is the closer estimate. Placement passed the floorplan and
+scan check (933 to 934 flops, one lockup latch) and the early sign-off
+checks (sdc, constrained, exceptions). The chain report comes from P21's
+stitched database. R10's detailed route was still running at the end of
+this session (71,431 markers after its first iteration), so it has no
+sign-off figure yet.

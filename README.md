@@ -31,7 +31,7 @@ stands in `signoff/pending` with its figure.
 | Hold buffers under 10% of cell area | 0.41% after the clock tree of C6; not measured on R9 | `scripts/hold_buffers.py`, run C6 |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.072 to 1.160 ns slow, 0.445 to 0.488 ns fast (5 ps short), placement estimates; not measured with extracted parasitics | clock tree stage, run C7 |
 | Static IR drop within 2% at 1.25 times the greater power | 0.28% (limit 1.6%) at 67.07 mW on the traffic workload; the BIST workload not yet run | `signoff`, run F1 |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P20 |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P21 |
 | Scan shift through every chain | 8 passed, 0 failed on the stitched database of P20; not yet on the final netlist | `scripts/scan_shift.sh` |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of R2 | `scripts/xcheck.sh` |
 | BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist of R9 (all bench runs, `tap_bist` among them) | `signoff`, run F1 |
@@ -103,8 +103,9 @@ named in the commit.
 - Setup at sign-off misses by 2.255 ns on the long buses to the tiles. The
   platform's wire capacitance for Metal5 is less than half of what the
   extraction gives over the macros, so the flow repaired against
-  optimistic estimates (run F1). Values fitted to that extraction are the
-  next flow run's, not yet landed.
+  optimistic estimates (run F1). The flow now uses values fitted to that
+  extraction. With them the global-route repair ends at -0.308 ns (run
+  R10), but no routed or signed-off figure exists with them yet.
 - Detailed routing leaves 283 markers after twelve iterations (run R9),
   which also gives the LVS shorts, and no antenna diodes go in while
   markers remain (787 nets). An ECO stage on the routed database for the
