@@ -129,7 +129,7 @@ P21 to R10: fitted wire capacitance
 -----------------------------------
 
 P21 to R10 ran the whole flow from the floorplan on eight threads with the
-fitted wire capacitance of F1 (commit 33d3b89 of the same scripts). The
+fitted wire capacitance of F1 (commit 507e674). The
 repair now sees the long buses as the extraction does, and it needs more
 cells to meet them.
 
