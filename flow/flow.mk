@@ -25,11 +25,12 @@ endef
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and of the previous stage's
 # stamp. It is rewritten only when that hash changes, so a stage is redone
-# when the content of its inputs changes, not their dates.
+# when the content of its inputs changes, not their dates. Paths are hashed
+# relative to the checkout, so a checkout at another path keeps its stamps.
 define flow_stamp
 $(FLOW_STAMPS)/$(1).hash: $(3) flow-force
 	@mkdir -p $$(@D)
-	@sha256sum $(2) $(3) | sha256sum > $$@.new
+	@sha256sum $(2) $(patsubst $(CURDIR)/%,%,$(3)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
