@@ -50,7 +50,8 @@ $(eval $(call flow_stamp,clock_tree,flow/scripts/clock_tree.tcl scripts/sram_clo
 $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/clock_tree.hash))
 $(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
 $(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
-$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
+$(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
+$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
 $(eval $(call flow_stamp,views,flow/scripts/write_views.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/finish.hash))
 
 # SYNTHESIS
@@ -95,8 +96,12 @@ $(FLOW_RESULTS)/5_1_grt_repair.odb: $(FLOW_STAMPS)/global_route_repair.hash | $(
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS)/5_1_grt_repair.odb
 	$(call flow_stage,detail_route,5_2_route)
 
+# ECO ON THE ROUTED DATABASE
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_2_route.odb
+	$(call flow_stage,eco,5_3_eco)
+
 # FILL, FINAL NETLIST AND GDS
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_3_eco.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
 
 # HAND-OFF VIEWS
@@ -144,7 +149,7 @@ $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_imag
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-final flow-views flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-eco flow-final flow-views flow-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -155,6 +160,7 @@ flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-grt-repair: $(FLOW_RESULTS)/5_1_grt_repair.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
+flow-eco: $(FLOW_RESULTS)/5_3_eco.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-views: $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 flow-image: $(FLOW_WORK)/placed.png

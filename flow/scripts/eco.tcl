@@ -1,0 +1,200 @@
+source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
+set ::clock_tree_built 1
+open_stage 5_2_route.odb func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+
+# ECO ON THE ROUTED DATABASE
+# Repair after detailed routing, on extracted wires: timing and electrical
+# limits first, then the router's markers and the antenna diodes. Only new
+# and resized cells move, and only the nets whose pins changed are routed
+# again; every other wire stays as the detailed route left it.
+
+# EXTRACTION
+# In a session of its own (see extract_spef.tcl), and each corner's SPEF is
+# read into that corner only.
+proc extract_corners {database tag} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_TAG) $tag
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/extract_spef.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
+  }
+}
+
+proc report_mode {label} {
+  puts [format "ECO, %s: setup %.3f ns (TNS %.3f), hold %.3f ns at slow, %.3f ns at fast" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+proc report_limits {label} {
+  puts [format "ECO, %s: %d pins over the slew limit, %d over the capacitance limit" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+extract_corners 5_2_route.odb 5_3_eco_routed
+report_mode "routed, func"
+report_limits "routed"
+
+# MACROS AS CELLS
+# As in the global route stage: the SRAMs are plain cells with Metal4 blocked
+# over them while the changed nets are routed globally, and blocks again for
+# legalization and detailed routing.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set macro_blockages {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The pins of every net before the repair, to find the nets it changes.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc inst_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+set pins_before [net_pins]
+
+# REPAIR
+$sram_master setType CORE
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10
+report_mode "repaired, func"
+# Hold as in the earlier stages: scan enable and BIST enable free, then the
+# shift constraints with the exceptions that shift does not set taken off.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+foreach {launch capture} {clk reg_clk reg_clk clk} {
+  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
+  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+report_mode "repaired, shift"
+
+# LEGALIZATION
+# Every cell that the repair left as it was is locked, so only new and
+# resized cells move.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [inst_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr changed
+  }
+}
+$sram_master setType BLOCK
+detailed_placement
+$sram_master setType CORE
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REROUTE
+# A net whose pins changed, or that reaches a cell that was resized, moved or
+# flipped, loses its wires and is routed again.
+set pins_after [net_pins]
+set rerouted 0
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    set moved 0
+    foreach pin $pins {
+      set inst_name [lindex [split $pin /] 0]
+      if {[dict get $masters $inst_name] ne [inst_state [$block findInst $inst_name]]} {
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $changed new or resized cells, $rerouted nets rerouted"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+foreach blockage $macro_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+$sram_master setType BLOCK
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+# Stored access points are removed for the reason given in the detailed route
+# stage. The router reroutes the changed nets and works on the markers that
+# the detailed route stage left.
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+set route_options [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter 12 -drc_report_iter_step 4 -verbose 1]
+proc route_markers {} {
+  regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+}
+if {[catch {detailed_route {*}$route_options} message]} {
+  write_db $::env(RESULTS_DIR)/5_3_eco_unfinished.odb
+  error "detailed route stopped: $message"
+}
+puts "ECO detailed route: [route_markers] markers"
+
+# ANTENNAS
+# Diodes at the gates of nets over the ratio, then the router again, up to
+# two rounds, since each round reruns the router's first pass over the whole
+# block. The SRAMs are plain cells while diodes go in, for the reason given
+# in the global route stage.
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+  $sram_master setType CORE
+  repair_antennas sg13g2_antennanp -iterations 1
+  $sram_master setType BLOCK
+  detailed_route {*}$route_options
+  puts "ECO antenna round [expr {$round + 1}]: [route_markers] markers"
+}
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
+
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# FIGURES ON THE NEW WIRES
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+extract_corners 5_3_eco.odb 5_3_eco_final
+report_mode "final, func"
+report_limits "final"
+lassign [placed_area] cell_count cell_area macro_area
+puts [format "ECO: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
