@@ -4,7 +4,9 @@ design = "design.json"
 [vars]
 stage = "6_final"                  # -D stage=3_5_place_dp judges the placed database
 variant = "base"                   # -D variant=NAME judges another flow variant
-workload = "test=workload"         # bench run whose activity gives power and IR drop
+workload = "test=tap_bist"         # bench run whose activity gives power and IR drop: of the
+                                   # traffic run and the BIST run the one with more power
+                                   # (78.59 against 67.07 mW on R9, runs I1 and F1)
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nunatak_fw/base/1_2_yosys.v"
