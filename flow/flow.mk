@@ -50,8 +50,9 @@ $(eval $(call flow_stamp,clock_tree,flow/scripts/clock_tree.tcl scripts/sram_clo
 $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/clock_tree.hash))
 $(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
 $(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
-$(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
-$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
+$(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
+$(eval $(call flow_stamp,antenna,flow/scripts/antenna.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
+$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/antenna.hash))
 $(eval $(call flow_stamp,views,flow/scripts/write_views.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/finish.hash))
 
 # SYNTHESIS
@@ -100,8 +101,12 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/detail_route.hash | $(FLOW_RESULTS
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_2_route.odb
 	$(call flow_stage,eco,5_3_eco)
 
+# ANTENNA DIODES
+$(FLOW_RESULTS)/5_4_antenna.odb: $(FLOW_STAMPS)/antenna.hash | $(FLOW_RESULTS)/5_3_eco.odb
+	$(call flow_stage,antenna,5_4_antenna)
+
 # FILL, FINAL NETLIST AND GDS
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_3_eco.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_4_antenna.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
 
 # HAND-OFF VIEWS
@@ -149,7 +154,7 @@ $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_imag
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-eco flow-final flow-views flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-eco flow-antenna flow-final flow-views flow-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -161,6 +166,7 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-grt-repair: $(FLOW_RESULTS)/5_1_grt_repair.odb
 flow-route: $(FLOW_RESULTS)/5_2_route.odb
 flow-eco: $(FLOW_RESULTS)/5_3_eco.odb
+flow-antenna: $(FLOW_RESULTS)/5_4_antenna.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-views: $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 flow-image: $(FLOW_WORK)/placed.png

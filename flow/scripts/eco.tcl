@@ -7,36 +7,16 @@ set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 
 # ECO ON THE ROUTED DATABASE
 # Repair after detailed routing, on extracted wires: timing and electrical
-# limits first, then the router's markers and the antenna diodes. Only new
-# and resized cells move, and only the nets whose pins changed are routed
-# again; every other wire stays as the detailed route left it.
+# limits, then the router's markers. Only new and resized cells move, and
+# only the nets whose pins changed are routed again; every other wire stays
+# as the detailed route left it. The antenna diodes follow in a stage of
+# their own.
 
-# EXTRACTION
-# In a session of its own (see extract_spef.tcl), and each corner's SPEF is
-# read into that corner only.
-proc extract_corners {database tag} {
-  set ::env(EXTRACT_DB) $database
-  set ::env(EXTRACT_TAG) $tag
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(PROJECT_ROOT)/flow/scripts/extract_spef.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
-  }
-}
-
-proc report_mode {label} {
-  puts [format "ECO, %s: setup %.3f ns (TNS %.3f), hold %.3f ns at slow, %.3f ns at fast" $label \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-}
-proc report_limits {label} {
-  puts [format "ECO, %s: %d pins over the slew limit, %d over the capacitance limit" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
+source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 
 extract_corners 5_2_route.odb 5_3_eco_routed
-report_mode "routed, func"
-report_limits "routed"
+report_mode "ECO, routed, func"
+report_limits "ECO, routed"
 
 # MACROS AS CELLS
 # As in the global route stage: the SRAMs are plain cells with Metal4 blocked
@@ -84,7 +64,7 @@ $sram_master setType CORE
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10
-report_mode "repaired, func"
+report_mode "ECO, repaired, func"
 # Hold as in the earlier stages: scan enable and BIST enable free, then the
 # shift constraints with the exceptions that shift does not set taken off.
 unset_case_analysis [get_ports scan_en]
@@ -97,7 +77,7 @@ foreach {launch capture} {clk reg_clk reg_clk clk} {
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-report_mode "repaired, shift"
+report_mode "ECO, repaired, shift"
 
 # LEGALIZATION
 # Every cell that the repair left as it was is locked, so only new and
@@ -173,28 +153,14 @@ if {[catch {detailed_route {*}$route_options} message]} {
 }
 puts "ECO detailed route: [route_markers] markers"
 
-# ANTENNAS
-# Diodes at the gates of nets over the ratio, then the router again, up to
-# two rounds, since each round reruns the router's first pass over the whole
-# block. The SRAMs are plain cells while diodes go in, for the reason given
-# in the global route stage.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-  $sram_master setType CORE
-  repair_antennas sg13g2_antennanp -iterations 1
-  $sram_master setType BLOCK
-  detailed_route {*}$route_options
-  puts "ECO antenna round [expr {$round + 1}]: [route_markers] markers"
-}
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
-
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # FIGURES ON THE NEW WIRES
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_corners 5_3_eco.odb 5_3_eco_final
-report_mode "final, func"
-report_limits "final"
+report_mode "ECO, final, func"
+report_limits "ECO, final"
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "ECO: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]

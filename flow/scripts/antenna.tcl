@@ -1,0 +1,53 @@
+source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+set ::clock_tree_built 1
+open_stage 5_3_eco.odb func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ANTENNA DIODES
+# Diodes at the gates of nets over the ratio, then the router again, up to
+# two rounds, since each round reruns the router's first pass over the whole
+# block. Diodes only: no layer jumpers, which would reroute the nets. The
+# diode repair routes the changed nets globally, and with congestion allowed,
+# since the global router counts the detailed wires of the whole block as
+# demand. The SRAMs are plain cells while diodes go in, for the reason given
+# in the global route stage. Stored access points are removed for the reason
+# given in the detailed route stage.
+set route_options [list -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt \
+  -droute_end_iter 12 -drc_report_iter_step 4 -verbose 1]
+proc route_markers {} {
+  regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/5_4_antenna_drc.rpt]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  set before [llength [$block getInsts]]
+  $sram_master setType CORE
+  repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion
+  $sram_master setType BLOCK
+  puts "Antenna round $round: [expr {[llength [$block getInsts]] - $before}] diodes"
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  if {[catch {detailed_route {*}$route_options} message]} {
+    write_db $::env(RESULTS_DIR)/5_4_antenna_unfinished.odb
+    error "detailed route stopped: $message"
+  }
+  puts "Antenna round $round: [route_markers] router markers"
+}
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.rpt
+write_db $::env(RESULTS_DIR)/5_4_antenna.odb
+
+# FIGURES ON THE NEW WIRES
+extract_corners 5_4_antenna.odb 5_4_antenna
+report_mode "Antenna stage, func"
+report_limits "Antenna stage"
+lassign [placed_area] cell_count cell_area macro_area
+puts [format "Antenna stage: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
