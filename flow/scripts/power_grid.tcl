@@ -30,7 +30,16 @@ set top_width [expr {round($top_pitch * 0.10 / 0.02) * 0.02}]
 set top_spacing 2.0
 set top_offset [expr {$segment / 2.0 - ($top_width + $top_spacing) / 2.0 - $core_x0}]
 set top_offset [expr {round(fmod($top_offset, $top_pitch) / 0.005) * 0.005}]
-set metal5_pitch 50.4
+# Each Metal5 strap is centred on a rail of its own net. The rails stand
+# 3.78 um apart and alternate, so a pitch of 14 rails puts the VSS strap,
+# seven rails after the VDD strap, on a VSS rail. The rails on either side of
+# a strap then stay 1.37 um clear of it with their via pads. With a pitch of
+# 50.4 um the straps drifted across the rails: a rail's via stack stood
+# 0.11 um from a strap of the other net (Metal5 space, M5.b), or under a
+# strap of its own net, where its TopVia1 cuts and the strap's overlapped
+# (TopVia1 size, TV1.a); run F1 counted 717 and 2,471 of these.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set metal5_pitch [expr {14 * $row_height}]
 set metal5_width 4.2
 set metal5_spacing [expr {$metal5_pitch / 2.0 - $metal5_width}]
 puts [format "TopMetal1 straps %.2f um at %.2f um, Metal5 straps %.2f um at %.2f um" \
@@ -49,8 +58,21 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # takes for missing straps in a grid that also holds the rails, so they form
 # a grid of their own over the whole core, macros included.
 define_pdn_grid -name metal5 -voltage_domains CORE -starts_with POWER
+# pdngen's offset puts the first strap's centre above the core's lower edge,
+# where the lowest rail lies; the first VDD rail is one row higher or lower.
+set core_y0 [[$block getCoreArea] yMin]
+set first_row [lindex [lsort -command {apply {{a b} {
+  expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] 0]
+# A row in orientation R0 has VSS along its lower edge, one in MX has VDD.
+if {[$first_row getOrient] eq "R0"} {
+  set vdd_rail_offset $row_height
+} else {
+  set vdd_rail_offset 0.0
+}
+set vdd_rail_offset [expr {$vdd_rail_offset + \
+  [ord::dbu_to_microns [expr {[lindex [$first_row getOrigin] 1] - $core_y0}]] + 2 * $row_height}]
 add_pdn_stripe -grid metal5 -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
-  -pitch $metal5_pitch -offset 10.08 -starts_with POWER
+  -pitch $metal5_pitch -offset $vdd_rail_offset -starts_with POWER
 add_pdn_connect -grid metal5 -layers {Metal5 TopMetal1}
 
 # SRAM GRID
@@ -60,6 +82,58 @@ define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_o
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins
+
+# STACKS UNDER THE METAL5 STRAPS
+# Every Metal5 strap outside the macros must lie centred on a rail of its own
+# net. The core grid's via stack from that rail to TopMetal1 then ends inside
+# the strap, whose own TopVia1 array joins it to TopMetal1, so the stack's
+# TopVia1 cuts are removed and only the strap's remain.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set half_die [expr {[$die dx] / 2}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rail_centres {}
+  set strap_spans {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {[$wire getTechLayer] eq $metal1} {
+        dict set rail_centres $centre 1
+      } elseif {[$wire getTechLayer] eq $metal5 && [$wire getDX] > $half_die} {
+        lappend strap_spans [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set misplaced {}
+  foreach span $strap_spans {
+    set centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+    if {![dict exists $rail_centres $centre]} {
+      lappend misplaced [format %.3f [ord::dbu_to_microns $centre]]
+    }
+  }
+  if {[llength $strap_spans] == 0 || [llength $misplaced] > 0} {
+    error "$net_name: [llength $strap_spans] Metal5 straps, not centred on a $net_name rail at y = $misplaced"
+  }
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL" || [$via getTopLayer] ne $top_layer} continue
+      foreach span $strap_spans {
+        if {[$wire yMin] > [lindex $span 0] && [$wire yMax] < [lindex $span 1]} {
+          odb::dbSBox_destroy $wire
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  puts "$net_name: [llength $strap_spans] Metal5 straps on $net_name rails, TopVia1 of $removed rail stacks under them removed"
+}
 
 # SUPPLY TAPS
 # Each rail is fed at five points along the north edge and five along the
