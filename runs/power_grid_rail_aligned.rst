@@ -65,6 +65,11 @@ Deck, topvia1 and metaln        TV1.a, M5.b         no marker
 
 The supply taps did not move (same TopMetal1 straps).
 
+The stage's own check was seen to fail once: with the strap offset one row
+higher (each VDD strap on a VSS rail), the stage stopped::
+
+    Error: power_grid_bad.tcl, 136 VDD: 36 Metal5 straps, not centred on a VDD rail at y = 1666.980 1190.700 ...
+
 P22: the whole flow with the new grid
 -------------------------------------
 
