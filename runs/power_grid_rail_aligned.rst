@@ -98,12 +98,27 @@ Against P21 to R10, which differ only in the grid:
    * - Cells, area after the repair stage
      - 52,085, 1,029,246 um2
      - 52,127, 1,021,353 um2
-   * - Detailed route, markers after the first iterations
-     - 51,520, 33,204
-     - 33,904, 20,316
+   * - Detailed route (R11, R12), markers after each of 13 iterations
+     - 51,520 33,204 31,382 5,755 2,576 1,483 1,154 837 738 696 533 481 416
+     - 33,904 20,316 18,486 1,961 719 518 431 407 377 330 214 166 126
+   * - Antenna nets after the detailed route
+     - 798
+     - 777
+
+R12 is P22's detailed route (6 threads, 1 h 23 min)::
+
+    Removing 9637 stored pin access points
+    Detailed route: 126 markers
+    [INFO ANT-0002] Found 777 net violations.
+
+Of its 126 markers, 78 are Metal5 shorts between signal nets and 45 are
+shorts against VDD or VSS on Metal2 to Metal4, around the channel mouths of
+the east column (x 2000 to 2600). R11 had 416, with Metal4 shorts against the
+macros' supply pins at the bank channels of both columns. The grid is the
+only change between the two runs; global routing went from 6 to 0 overflow
+with it, which is the likelier cause of the drop than the grid's vias
+themselves, but this was not separated by a run.
 
 The floorplan and scan check passed on P22's stitched database (chains of
 933 to 934 flops), and so did the early sign-off (sdc, constrained,
-exceptions). P22's detailed route had not finished when these figures were
-taken, so it has no routed or sign-off figure. R11 and its ECO still carry
-the old grid.
+exceptions). R11 and its ECO still carry the old grid.

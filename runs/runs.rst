@@ -345,6 +345,69 @@ standard-cell area, recorded from P6 on.
      - 6
      - not routed
      - 1,029,246
+   * - R11
+     - detailed-route-fitted-rc
+     - detailed route of R10's database
+     - -0.458 (extracted)
+     - -24.9
+     - -0.038
+     - 6
+     - 416 (router)
+     - 1,029,246
+   * - E0
+     - eco-probe-r9
+     - ECO stage on R9's routed database, stopped in the router (DRT-1010), then to 263 markers and stopped in the diode round (DRT-0352)
+     - -0.010 (repair estimate)
+     - -0.010
+     - 0.023
+     - 
+     - 263 (router)
+     - 
+   * - E1
+     - eco-r11
+     - ECO stage on R11's routed database
+     - -0.070 (repair estimate)
+     - -0.070
+     - 0.028
+     - 
+     - see ``eco_first.rst``
+     - 
+   * - G2
+     - grid-rails-aligned
+     - power grid stage only; kit deck probe of TopVia1 and Metal5 tables
+     - 
+     - 
+     - 
+     - 
+     - 0 (probe; R9's grid: TV1.a, M5.b)
+     - 
+   * - I1
+     - ir-bist
+     - power and IR drop on R9's final database with the BIST run: 78.59 mW, 0.318% VDD, 0.317% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P22
+     - grid-rails-aligned
+     - whole flow with the new grid to the global-route repair
+     - -0.536
+     - -95.4
+     - 0.050
+     - 0
+     - not routed
+     - 1,021,353
+   * - R12
+     - detailed-route-grid-aligned
+     - detailed route of P22's database
+     - 
+     - 
+     - 
+     - 0
+     - 126 (router)
+     - 1,021,353
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -352,5 +415,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0 and E1 in ``eco_first.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

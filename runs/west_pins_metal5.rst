@@ -162,6 +162,6 @@ R8's -0.061 ns became -2.255 ns at sign-off, so R10's -0.308 ns with the
 fitted values is the closer estimate. Placement passed the floorplan and
 scan check (933 to 934 flops, one lockup latch) and the early sign-off
 checks (sdc, constrained, exceptions). The chain report comes from P21's
-stitched database. R10's detailed route was still running at the end of
-this session (71,431 markers after its first iteration), so it has no
-sign-off figure yet.
+stitched database. R10's detailed route did not finish (71,431 markers
+after its first iteration when it stopped); R11 routed the same database
+again (``eco_first.rst``).

@@ -1,0 +1,107 @@
+R11, E0 and E1: detailed route with the fitted wire values, and the ECO stages
+==============================================================================
+
+R11: detailed route of R10's database
+-------------------------------------
+
+R11 ran the detailed route stage on R10's global-route repair database
+(P21, fitted wire capacitance, commit 8d58791 for the flow; the stage
+scripts are those of cf01b94) on 14 threads. Other runs shared the machine
+for most of it, so its time (2 h 26 min) is not comparable with R9's 52
+minutes. Markers after each of the 13 iterations::
+
+    51520 33204 31382 5755 2576 1483 1154 837 738 696 533 481 416
+
+R9 ended at 283 from 56,369. The stage's own lines::
+
+    Detailed route: 416 markers
+    [INFO ANT-0002] Found 798 net violations.
+    [INFO ANT-0001] Found 870 pin violations.
+
+Where the 416 markers lie (``5_2_route_drc.rpt``, counted by type, layer and
+whether VDD or VSS is one of the two sources):
+
+=========================  =====  ==========================================
+Type and layer             Count  Where
+=========================  =====  ==========================================
+Short, Metal5, signals     140    channel mouths of connection banks 0 and 3
+                                  (x 600 to 800, y 650 to 672; x 2800,
+                                  y 1238 to 1246): a Metal5 jog across the
+                                  channel's horizontal wires
+Short, Metal4, supply      115    the same channel edges, against the
+                                  SRAMs' Metal4 supply pins at their edge
+Short, Metal2              80     half against VDD or VSS rails; 49 in one
+                                  cluster of the logic field (x 1850 to 1900,
+                                  y 850)
+Short, Metal3, supply      36     channel edges
+Metal spacing              40     mostly Metal2 in the logic field
+=========================  =====  ==========================================
+
+The markers sit where the channels of the connection banks meet the pins of
+both macros of a bank; R9's 283 lay in the same places. They are a
+floorplan matter (channel width against the pins that face it), which the
+ECO router does not undo: on R9's database the ECO's route ended at 263
+markers where the detailed route stage had left 283 (E0).
+
+E0: ECO probe on R9's routed database
+-------------------------------------
+
+The ECO stage was first run on R9's routed database (the one that F1 signed
+off) to compare its extraction with sign-off's and to find its failure
+modes. Extraction in the flow uses the kit's OpenRCX rules, sign-off's cut
+resistances and its spread (1.12 at slow, 0.88 at fast):
+
+=============================================  ===========  ==============
+Figure on R9's routed database                 ECO stage    sign-off (F1)
+=============================================  ===========  ==============
+func setup, slow                               -2.251 ns    -2.255 ns
+TNS                                            -655.1 ns    -630.7 ns
+hold, fast                                     -0.004 ns    -0.005 ns
+pins over the slew limit / capacitance limit   789 / 404    771 / 404
+=============================================  ===========  ==============
+
+The repair then reached -0.010 ns (TNS -0.010) on the same extraction, with
+703 new or resized cells and 1,512 nets rerouted, and fast hold +0.023 ns
+in shift.
+
+Two faults came out of E0, each now handled in the stages:
+
+- The detailed router refused 78 nets that the repair had not touched::
+
+      [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2771.075, 1621.49) end=(2772, 1622.04), layer Metal2 on net net3609
+
+  Reading the wires of two such nets before and after showed them reordered
+  by connectivity (ITERM and JUNCTION records) though no cell on them had
+  changed: the extraction orders every net's wires in the database. It now
+  runs in an openroad session of its own (``flow/scripts/extract_spef.tcl``)
+  that writes the SPEF files, and the ECO session only reads them. The second
+  probe passed the router's first iteration and ended at 263 markers.
+- The diode repair in the same session, with the SRAMs as plain cells, gave
+  guides that the router refused after its pin access::
+
+      [ERROR DRT-0352] Input route guides are congested.
+
+  On R11's routed database, ``repair_antennas -diode_only -allow_congestion``
+  put 1,236 diodes on 798 nets, and the router took the guides and began its
+  first iteration (probe, stopped there). The diodes now go in a stage of
+  their own (``flow/scripts/antenna.tcl``, 5_4_antenna) with those options,
+  so that a failed round does not cost the ECO's route.
+
+E1: ECO on R11
+--------------
+
+The ECO stage on R11's routed database, 8 threads (commit 1c51be5 for the
+stage scripts)::
+
+    ECO, routed, func: setup -0.458 ns (TNS -24.926), hold 0.046 ns at slow, -0.038 ns at fast
+    ECO, routed: 120 pins over the slew limit, 19 over the capacitance limit
+    ECO, repaired, func: setup -0.070 ns (TNS -0.070), hold 0.046 ns at slow, -0.038 ns at fast
+    ECO, repaired, shift: setup 3.552 ns (TNS 0.000), hold 0.160 ns at slow, 0.028 ns at fast
+    ECO: 56 new or resized cells, 96 nets rerouted
+
+With the fitted wire values, R11's extracted setup is -0.458 ns where R9's
+was -2.251 ns: the flow's estimate (-0.308 ns after the repair stage) is now
+within 0.15 ns of the extraction. The repair stopped at -0.070 ns on one
+endpoint, the scan input of ``u_reg_port.reg_rdata[9]``, whose buffering
+failed (RSZ-0075); 22 buffers went on 61 nets for slew and capacitance, and
+27 hold buffers in.

@@ -30,7 +30,7 @@ stands in `signoff/pending` with its figure.
 | Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets | `signoff`, run F1 |
 | Hold buffers under 10% of cell area | 0.41% after the clock tree of C6; not measured on R9 | `scripts/hold_buffers.py`, run C6 |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.072 to 1.160 ns slow, 0.445 to 0.488 ns fast (5 ps short), placement estimates; not measured with extracted parasitics | clock tree stage, run C7 |
-| Static IR drop within 2% at 1.25 times the greater power | 0.28% (limit 1.6%) at 67.07 mW on the traffic workload; the BIST workload not yet run | `signoff`, run F1 |
+| Static IR drop within 2% at 1.25 times the greater power | 0.318% on VDD, 0.317% on VSS (limit 1.6%) at 78.59 mW on the BIST run, the greater power (traffic run: 67.07 mW, 0.28%); the BIST run is now the `[power]` workload | `signoff --only power,ir`, run I1 on R9 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P21 |
 | Scan shift through every chain | 8 passed, 0 failed on the stitched database of P20; not yet on the final netlist | `scripts/scan_shift.sh` |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of R2 | `scripts/xcheck.sh` |
@@ -59,7 +59,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, fill with the final netlist and GDS; `make` alone runs to `flow-final` |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-eco`, `flow-antenna`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, the ECO on the routed database (repair on extracted wires, reroute of the changed nets), antenna diodes, fill with the final netlist and GDS; `make` alone runs to `flow-final` |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
@@ -100,24 +100,30 @@ named in the commit.
 
 ## Open items
 
-- Setup at sign-off misses by 2.255 ns on the long buses to the tiles. The
-  platform's wire capacitance for Metal5 is less than half of what the
-  extraction gives over the macros, so the flow repaired against
-  optimistic estimates (run F1). The flow now uses values fitted to that
-  extraction. With them the global-route repair ends at -0.308 ns (run
-  R10), but no routed or signed-off figure exists with them yet.
-- Detailed routing leaves 283 markers after twelve iterations (run R9),
-  which also gives the LVS shorts, and no antenna diodes go in while
-  markers remain (787 nets). An ECO stage on the routed database for the
-  last markers, diodes and timing is not written yet.
-- The deck finds TopVia1 width and Metal5 space markers along the TopMetal1
-  straps of the supply grid (3,181 of 3,191, run F1). Their cause in the
-  grid script is not found yet.
-- IR drop on the BIST workload, the greater of the two powers as the
-  `[power]` workload, scan shift and the four-state check on the final
-  netlist, and the SRAM clock offsets with extracted parasitics.
+- Setup at sign-off missed by 2.255 ns in F1 because the platform's wire
+  capacitance for Metal5 is less than half of the extraction's. With values
+  fitted to the extraction, R11's routed database extracts at -0.458 ns,
+  and the ECO stage repairs on that extraction (runs R11 and E1,
+  `runs/eco_first.rst`).
+- Detailed routing leaves markers where the channels of the connection
+  banks meet the pins of both macros of a bank: 416 in R11, 126 in R12
+  (the new grid, no global-route overflow). The ECO's router does not clear
+  them (263 after the ECO on R9's 283, 375 after it on R11's 416). The
+  channel width against the pins that face it needs a floorplan change.
+- The deck's TopVia1 width and Metal5 space markers along the supply grid
+  (3,181 of 3,191 in F1) came from a Metal5 strap pitch that drifted across
+  the rails. The grid now centres each Metal5 strap on a rail of its own net
+  (G2, `runs/power_grid_rail_aligned.rst`); a probe of the kit's deck on the
+  grid finds none of them. R11 and its ECO still carry the old grid; P22
+  and its route R12 have the new one, but no final database or sign-off
+  run of it exists yet.
+- Scan shift and the four-state check on the final netlist, and the SRAM
+  clock offsets with extracted parasitics.
 - The hand-off views (`make views`) are tested on a global-routed
   database only.
+- The ECO stage's repair leaves new nets to wire-load estimates until they
+  are routed (EST-0027); its figures after routing come from a new
+  extraction.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
