@@ -1,5 +1,5 @@
-R11, E0 and E1: detailed route with the fitted wire values, and the ECO stages
-==============================================================================
+R11, E0, E1 and E2: detailed route with the fitted wire values, and the ECO stages
+===================================================================================
 
 R11: detailed route of R10's database
 -------------------------------------
@@ -105,3 +105,63 @@ within 0.15 ns of the extraction. The repair stopped at -0.070 ns on one
 endpoint, the scan input of ``u_reg_port.reg_rdata[9]``, whose buffering
 failed (RSZ-0075); 22 buffers went on 61 nets for slew and capacitance, and
 27 hold buffers in.
+
+After its route and a new extraction::
+
+    ECO detailed route: 343 markers
+    ECO, final, func: setup -5.257 ns (TNS -117.078), hold 0.160 ns at slow, 0.029 ns at fast
+    ECO, final: 131 pins over the slew limit, 17 over the capacitance limit
+    ECO: 52134 cells, 1029872 um2 of standard cells
+
+The markers fell from 416 to 343, but setup fell from -0.458 to -5.257 ns.
+A timing run in a session of its own, on the written database with only
+the functional constraints and the new SPEF files, gave the same -5.257 ns,
+so the figure is not an effect of the repair's changes to the constraints.
+The worst path (``u_csr.access_address[7]`` to ``u_csr.meter_burst_held[10]``)
+has a nor4_1 driving 0.209 pF with a 5.35 ns slew on net ``_14006_``. Neither
+cell on that net moved or changed, and its pins are the same, but its wire
+grew from 59.8 um in R11 to 926.8 um after the ECO's route: the router ripped
+up an untouched net near its markers (the Metal2 cluster at x 1850 to 1900)
+and rerouted it along a detour. Why the detour was allowed (guides after the
+incremental global route with congestion allowed, or the router's own
+rip-up) was not found.
+
+The ECO and antenna stages now judge their written database in sessions of
+their own (extraction, then timing with only the functional constraints,
+``flow/scripts/judge.tcl``) and stop when func setup ends more than 20 ps
+worse than it was before them; the database then keeps its candidate name,
+so that make does not take it as built. The check was seen to fail once,
+run alone on E1's written database against R11's -0.458 ns::
+
+    Guard test, func: setup -5.257 ns (TNS -116.887), hold 0.140 ns at slow, 0.016 ns at fast
+    Error: guardtest.tcl, 4 ECO left func setup at -5.257 ns, worse than -0.458 ns before it
+
+The ECO and antenna stages with the check in them have not yet run end to
+end. The antenna stage was not run on E1's database.
+
+E2: ECO on R12
+--------------
+
+The ECO stage (scripts of 1aeaa26, before the setup check) on R12, P22's
+routed database with the new grid, 7 threads::
+
+    ECO, routed, func: setup -0.283 ns (TNS -9.570), hold -0.024 ns at slow, -0.033 ns at fast
+    ECO, routed: 59 pins over the slew limit, 7 over the capacitance limit
+    ECO, repaired, func: setup 0.025 ns (TNS 0.000), hold -0.024 ns at slow, -0.033 ns at fast
+    ECO, repaired, shift: setup 2.839 ns (TNS 0.000), hold 0.135 ns at slow, 0.021 ns at fast
+    ECO: 50 new or resized cells, 128 nets rerouted
+    ECO detailed route: 41 markers
+    ECO, final, func: setup -0.396 ns (TNS -4.897), hold 0.135 ns at slow, 0.021 ns at fast
+    ECO, final: 60 pins over the slew limit, 2 over the capacitance limit
+    ECO: 52162 cells, 1021845 um2 of standard cells
+
+Markers per iteration of its route::
+
+    1083 289 267 119 114 114 111 102 93 69 60 60 41
+
+The router markers fell from 126 to 41. Setup after the route is -0.396 ns
+(TNS -4.9) against -0.283 ns (TNS -9.6) before: the repair's estimate of
++0.025 ns did not hold once the new nets were routed, and the final figure
+was taken in the stage's own session, which still held the hold repair's
+constraints. The stage's new setup check would stop on it. No antenna
+stage, fill or sign-off run followed on E2.

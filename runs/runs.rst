@@ -365,13 +365,13 @@ standard-cell area, recorded from P6 on.
      - 
    * - E1
      - eco-r11
-     - ECO stage on R11's routed database
-     - -0.070 (repair estimate)
-     - -0.070
-     - 0.028
+     - ECO stage on R11's routed database; setup worse after its route (a 927 um detour on an untouched net)
+     - -5.257 (extracted)
+     - -117.1
+     - 0.029
      - 
-     - see ``eco_first.rst``
-     - 
+     - 343 (router)
+     - 1,029,872
    * - G2
      - grid-rails-aligned
      - power grid stage only; kit deck probe of TopVia1 and Metal5 tables
@@ -408,6 +408,15 @@ standard-cell area, recorded from P6 on.
      - 0
      - 126 (router)
      - 1,021,353
+   * - E2
+     - eco-r12
+     - ECO stage on R12's routed database
+     - -0.396 (extracted)
+     - -4.9
+     - 0.021
+     - 
+     - 41 (router)
+     - 1,021,845
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -415,5 +424,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0 and E1 in ``eco_first.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

@@ -3,6 +3,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 set ::clock_tree_built 1
 open_stage 5_3_eco.odb func
 set_propagated_clock [all_clocks]
+set setup_before [judge_database 5_3_eco.odb 5_4_antenna_before "Antenna stage, before"]
 set block [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -45,11 +46,11 @@ for {set round 1} {$round <= 2} {incr round} {
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.rpt
-write_db $::env(RESULTS_DIR)/5_4_antenna.odb
+write_db $::env(RESULTS_DIR)/5_4_antenna_candidate.odb
 
 # FIGURES ON THE NEW WIRES
-extract_corners 5_4_antenna.odb 5_4_antenna
-report_mode "Antenna stage, func"
-report_limits "Antenna stage"
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "Antenna stage: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
+set setup_after [judge_database 5_4_antenna_candidate.odb 5_4_antenna "Antenna stage"]
+check_setup_kept "The antenna stage" $setup_before $setup_after
+file rename -force $::env(RESULTS_DIR)/5_4_antenna_candidate.odb $::env(RESULTS_DIR)/5_4_antenna.odb

@@ -16,6 +16,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 
 extract_corners 5_2_route.odb 5_3_eco_routed
 report_mode "ECO, routed, func"
+set setup_before [sta::worst_slack -max -corner slow]
 report_limits "ECO, routed"
 
 # MACROS AS CELLS
@@ -154,13 +155,14 @@ if {[catch {detailed_route {*}$route_options} message]} {
 puts "ECO detailed route: [route_markers] markers"
 
 global_connect
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $::env(RESULTS_DIR)/5_3_eco_candidate.odb
 
 # FIGURES ON THE NEW WIRES
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
-extract_corners 5_3_eco.odb 5_3_eco_final
-report_mode "ECO, final, func"
-report_limits "ECO, final"
+# Judged in a session of its own on the written database, with only the
+# functional constraints read: this session still holds the hold repair's
+# changes to the constraints.
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "ECO: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
+set setup_after [judge_database 5_3_eco_candidate.odb 5_3_eco_final "ECO, final"]
+check_setup_kept ECO $setup_before $setup_after
+file rename -force $::env(RESULTS_DIR)/5_3_eco_candidate.odb $::env(RESULTS_DIR)/5_3_eco.odb

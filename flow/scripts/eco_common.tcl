@@ -23,3 +23,35 @@ proc report_limits {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+
+# A repair stage must not leave setup worse than it found it. On R11 the
+# ECO's router rerouted an untouched net along a 927 um detour (60 um
+# before) and func setup fell from -0.458 to -5.257 ns (run E1). The stage
+# then stops, and its database stays under the name it was written to.
+proc check_setup_kept {stage before after} {
+  if {$after < $before - 0.02} {
+    error [format "%s left func setup at %.3f ns, worse than %.3f ns before it" $stage $after $before]
+  }
+}
+
+# Extracts a written database and judges it in sessions of their own;
+# returns its functional setup slack at the slow corner.
+proc judge_database {database tag label} {
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_TAG) $tag
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/extract_spef.tcl >@ stdout 2>@ stderr
+  set ::env(JUDGE_DB) $database
+  set ::env(JUDGE_TAG) $tag
+  set ::env(JUDGE_LABEL) $label
+  file delete $::env(RESULTS_DIR)/$tag.wns
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/scripts/judge.tcl >@ stdout 2>@ stderr
+  set stream [open $::env(RESULTS_DIR)/$tag.wns]
+  set slack [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $slack]} {
+    error "$label: no setup slack read from $tag.wns"
+  }
+  return $slack
+}

@@ -12,11 +12,13 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
 The block is **not signed off**. The make flow runs from synthesis to
-detailed routing, fill and GDS, and the full sign-off run has been made on
-its routed database (run F1 on run R9, `signoff run signoff/nunatak_fw.toml`,
-figures in `runs/signoff.csv`). It ends in SIGNOFF FAIL: 22 checks pass, and
-routing, antenna, drc, lvs, slack, clocks and electrical fail. Each failure
-stands in `signoff/pending` with its figure.
+detailed routing, an ECO on the routed database, antenna diodes, fill and
+GDS. The last full sign-off run was made on R9, before the ECO stages and
+the present supply grid existed (run F1, `signoff run
+signoff/nunatak_fw.toml`, figures in `runs/signoff.csv`). It ends in
+SIGNOFF FAIL: 22 checks pass, and routing, antenna, drc, lvs, slack,
+clocks and electrical fail. Each failure stands in `signoff/pending` with
+its figure. Later runs (R11, R12, E1, E2) have stage figures only.
 
 ## Targets and results
 
@@ -102,14 +104,18 @@ named in the commit.
 
 - Setup at sign-off missed by 2.255 ns in F1 because the platform's wire
   capacitance for Metal5 is less than half of the extraction's. With values
-  fitted to the extraction, R11's routed database extracts at -0.458 ns,
-  and the ECO stage repairs on that extraction (runs R11 and E1,
-  `runs/eco_first.rst`).
+  fitted to the extraction, the routed databases extract at -0.458 ns (R11)
+  and -0.283 ns (R12) (`runs/eco_first.rst`).
+- The ECO stage leaves setup worse than it found it: -5.257 ns after its
+  route on R11 (an untouched net rerouted along a 927 um detour) and
+  -0.396 ns on R12 (-0.283 before). The ECO and antenna stages now stop
+  when setup ends more than 20 ps worse, so `make` does not reach the GDS
+  until this is mended. Why the router took the detour is not found.
 - Detailed routing leaves markers where the channels of the connection
   banks meet the pins of both macros of a bank: 416 in R11, 126 in R12
-  (the new grid, no global-route overflow). The ECO's router does not clear
-  them (263 after the ECO on R9's 283, 375 after it on R11's 416). The
-  channel width against the pins that face it needs a floorplan change.
+  (the new grid, no global-route overflow), 41 after the ECO's route on
+  R12 (E2), 343 after it on R11. The channel width against the pins that
+  face it needs a floorplan change.
 - The deck's TopVia1 width and Metal5 space markers along the supply grid
   (3,181 of 3,191 in F1) came from a Metal5 strap pitch that drifted across
   the rails. The grid now centres each Metal5 strap on a rail of its own net
