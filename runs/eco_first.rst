@@ -165,3 +165,12 @@ The router markers fell from 126 to 41. Setup after the route is -0.396 ns
 was taken in the stage's own session, which still held the hold repair's
 constraints. The stage's new setup check would stop on it. No antenna
 stage, fill or sign-off run followed on E2.
+
+Own checks on E2's database, with E2's final SPEF files:
+
+- ``scripts/hold_buffers.py``: 320 hold cells (317 sg13g2_dlygate4sd3_1),
+  5,238 um2 of 1,021,845 um2, 0.51% (limit 10%), pass.
+- ``scripts/sram_clock_offset.py --spef``: slow lead 0.865 to 1.133 ns (mean
+  1.043), fast 0.378 to 0.491 ns (mean 0.456); FAIL on both corners. The
+  short leads are the four clock pins of connection bank 0's macros, whose
+  clock arrives at 2.113 ns (slow) against about 1.92 ns at the other banks.

@@ -30,8 +30,8 @@ its figure. Later runs (R11, R12, E1, E2) have stage figures only.
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
 | Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets | `signoff`, run F1 |
-| Hold buffers under 10% of cell area | 0.41% after the clock tree of C6; not measured on R9 | `scripts/hold_buffers.py`, run C6 |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | 1.072 to 1.160 ns slow, 0.445 to 0.488 ns fast (5 ps short), placement estimates; not measured with extracted parasitics | clock tree stage, run C7 |
+| Hold buffers under 10% of cell area | 0.51% (320 cells, 5,238 um2 of 1,021,845 um2) on E2's routed database | `scripts/hold_buffers.py`, run E2 |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.865 to 1.133 ns slow, 0.378 to 0.491 ns fast; the four pins of connection bank 0's two macros are the short ones (SRAM clock 2.113 ns slow against 1.92 elsewhere). Placement estimate of C7: 1.072 to 1.160 and 0.445 to 0.488 ns | `scripts/sram_clock_offset.py --spef`, run E2 |
 | Static IR drop within 2% at 1.25 times the greater power | 0.318% on VDD, 0.317% on VSS (limit 1.6%) at 78.59 mW on the BIST run, the greater power (traffic run: 67.07 mW, 0.28%); the BIST run is now the `[power]` workload | `signoff --only power,ir`, run I1 on R9 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P21 |
 | Scan shift through every chain | 8 passed, 0 failed on the stitched database of P20; not yet on the final netlist | `scripts/scan_shift.sh` |
@@ -123,8 +123,10 @@ named in the commit.
   grid finds none of them. R11 and its ECO still carry the old grid; P22
   and its route R12 have the new one, but no final database or sign-off
   run of it exists yet.
-- Scan shift and the four-state check on the final netlist, and the SRAM
-  clock offsets with extracted parasitics.
+- Scan shift and the four-state check on the final netlist.
+- The SRAM clock lead of connection bank 0 misses DR-8 with extracted
+  parasitics (0.865 ns slow, 0.378 ns fast, run E2); the clock tree stage's
+  placement estimate does not show it.
 - The hand-off views (`make views`) are tested on a global-routed
   database only.
 - The ECO stage's repair leaves new nets to wire-load estimates until they
