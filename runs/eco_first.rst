@@ -174,3 +174,8 @@ Own checks on E2's database, with E2's final SPEF files:
   1.043), fast 0.378 to 0.491 ns (mean 0.456); FAIL on both corners. The
   short leads are the four clock pins of connection bank 0's macros, whose
   clock arrives at 2.113 ns (slow) against about 1.92 ns at the other banks.
+- ``scripts/scan_shift.sh --database`` on E2's database, with the chain
+  report regenerated from P22's stitched database: ``8 passed, 0 failed``
+  (933 and 934 shift cycles as the report gives).
+- ``scripts/xcheck.sh --netlist`` on the same netlist: ``12900 samples, 171
+  keys accepted, 167 verdicts, 0 unknown, 0 errors``, PASS.

@@ -33,9 +33,9 @@ its figure. Later runs (R11, R12, E1, E2) have stage figures only.
 | Hold buffers under 10% of cell area | 0.51% (320 cells, 5,238 um2 of 1,021,845 um2) on E2's routed database | `scripts/hold_buffers.py`, run E2 |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.865 to 1.133 ns slow, 0.378 to 0.491 ns fast; the four pins of connection bank 0's two macros are the short ones (SRAM clock 2.113 ns slow against 1.92 elsewhere). Placement estimate of C7: 1.072 to 1.160 and 0.445 to 0.488 ns | `scripts/sram_clock_offset.py --spef`, run E2 |
 | Static IR drop within 2% at 1.25 times the greater power | 0.318% on VDD, 0.317% on VSS (limit 1.6%) at 78.59 mW on the BIST run, the greater power (traffic run: 67.07 mW, 0.28%); the BIST run is now the `[power]` workload | `signoff --only power,ir`, run I1 on R9 |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P21 |
-| Scan shift through every chain | 8 passed, 0 failed on the stitched database of P20; not yet on the final netlist | `scripts/scan_shift.sh` |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of R2 | `scripts/xcheck.sh` |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P22 |
+| Scan shift through every chain | 8 passed, 0 failed on the netlist of E2's routed database (after the ECO; no fill or diodes yet) | `scripts/scan_shift.sh --database`, run E2 |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of E2's routed database | `scripts/xcheck.sh --netlist`, run E2 |
 | BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist of R9 (all bench runs, `tap_bist` among them) | `signoff`, run F1 |
 
 Checks that pass in run F1: design, size, bench, coverage (99.6% of lines,
@@ -123,7 +123,8 @@ named in the commit.
   grid finds none of them. R11 and its ECO still carry the old grid; P22
   and its route R12 have the new one, but no final database or sign-off
   run of it exists yet.
-- Scan shift and the four-state check on the final netlist.
+- Scan shift and the four-state check on a final netlist with fill and
+  diodes (both pass on E2's routed netlist).
 - The SRAM clock lead of connection bank 0 misses DR-8 with extracted
   parasitics (0.865 ns slow, 0.378 ns fast, run E2); the clock tree stage's
   placement estimate does not show it.
