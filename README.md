@@ -29,7 +29,7 @@ its figure. Later runs (R11, R12, E1, E2) have stage figures only.
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets | `signoff`, run F1 |
+| Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets (sign-off F1). The stage's own extraction of E2's routed database gives func -0.396 ns at slow | `signoff`, run F1; ECO stage, run E2 |
 | Hold buffers under 10% of cell area | 0.51% (320 cells, 5,238 um2 of 1,021,845 um2) on E2's routed database | `scripts/hold_buffers.py`, run E2 |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.865 to 1.133 ns slow, 0.378 to 0.491 ns fast; the four pins of connection bank 0's two macros are the short ones (SRAM clock 2.113 ns slow against 1.92 elsewhere). Placement estimate of C7: 1.072 to 1.160 and 0.445 to 0.488 ns | `scripts/sram_clock_offset.py --spef`, run E2 |
 | Static IR drop within 2% at 1.25 times the greater power | 0.318% on VDD, 0.317% on VSS (limit 1.6%) at 78.59 mW on the BIST run, the greater power (traffic run: 67.07 mW, 0.28%); the BIST run is now the `[power]` workload | `signoff --only power,ir`, run I1 on R9 |
