@@ -15,6 +15,11 @@ set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 
 extract_corners 5_2_route.odb 5_3_eco_routed
+# Nets that the repair changes lose their extracted values. Without a source
+# for estimates they carried no wire at all (EST-0027), and E2's repair
+# reported +0.025 ns where the new wires gave -0.15 ns. They now take the
+# placement estimate, while every other net keeps its extraction.
+est::set_parasitics_src placement
 report_mode "ECO, routed, func"
 set setup_before [sta::worst_slack -max -corner slow]
 report_limits "ECO, routed"
@@ -64,7 +69,17 @@ set pins_before [net_pins]
 $sram_master setType CORE
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10
+# The setup pass sees func only, so it would resize the hold cells that shift
+# needs. In E2 it took the delay cell off scan_in[7] and the shift pass put
+# one back, 0.3 ns past the func bound.
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+# Buffer removal needs a wire tree for the nets around the buffer, which the
+# extracted nets do not have: it stopped the repair with GRT-0703, and alone
+# it crashed in estimateSlewsAfterBufferRemoval.
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10 \
+  -skip_buffer_removal
+unset_dont_touch $hold_cells
 report_mode "ECO, repaired, func"
 # Hold as in the earlier stages: scan enable and BIST enable free, then the
 # shift constraints with the exceptions that shift does not set taken off.
