@@ -18,21 +18,37 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # demand. The SRAMs are plain cells while diodes go in, for the reason given
 # in the global route stage. Stored access points are removed for the reason
 # given in the detailed route stage.
-# Seven iterations: in the ECO's route of R11 the markers fell from 2,427 to
-# 409 in the first six and to 393 in the next four, at five minutes each.
+# Sixteen iterations: after the diodes of the first round on E3's database
+# the markers still fell from 593 to 547 in the sixth iteration, at about a
+# minute and a half each.
 set route_options [list -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt \
-  -droute_end_iter 6 -drc_report_iter_step 3 -verbose 1]
+  -droute_end_iter 16 -drc_report_iter_step 4 -verbose 1]
 proc route_markers {} {
   regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/5_4_antenna_drc.rpt]
 }
+# Metal4 is blocked over the SRAMs while the diode repair routes globally, as
+# in the global route stage. Without it a net that gained a diode was guided
+# over the east column on Metal4 and Metal5, and the router left 135 shorts
+# with the macros' supply pins on that one net (run A0).
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
 for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas]
   puts "Antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   set before [llength [$block getInsts]]
+  set macro_blockages {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   $sram_master setType CORE
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion
   $sram_master setType BLOCK
+  foreach blockage $macro_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   puts "Antenna round $round: [expr {[llength [$block getInsts]] - $before}] diodes"
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
