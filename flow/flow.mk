@@ -150,11 +150,15 @@ $(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESU
 # PICTURE
 # The picture is cut to a 32-colour palette, so it stays small enough to commit.
 $(FLOW_WORK)/placed.png: $(FLOW_STAMPS)/detail_place.hash flow/scripts/save_image.tcl | $(FLOW_RESULTS)/3_5_place_dp.odb
-	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=3_image IMAGE_FILE=$@
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=3_image IMAGE_FILE=$@ IMAGE_DATABASE=3_5_place_dp.odb
+	convert $@ -colors 32 +dither PNG8:$@
+
+$(FLOW_WORK)/routed.png: $(FLOW_STAMPS)/finish.hash flow/scripts/save_image.tcl | $(FLOW_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_FILE=$@ IMAGE_DATABASE=6_final.odb
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-eco flow-antenna flow-final flow-views flow-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-eco flow-antenna flow-final flow-views flow-image flow-routed-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -170,6 +174,7 @@ flow-antenna: $(FLOW_RESULTS)/5_4_antenna.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-views: $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 flow-image: $(FLOW_WORK)/placed.png
+flow-routed-image: $(FLOW_WORK)/routed.png
 flow-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/3_5_place_dp_$(mode).summary)
 	@cat $^
 flow-force:

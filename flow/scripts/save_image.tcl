@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_5_place_dp.odb
+read_db $::env(RESULTS_DIR)/$::env(IMAGE_DATABASE)
 
 # Supply straps would hide the cells at this scale, and the macros' long
 # names do not fit their outlines.
