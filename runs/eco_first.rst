@@ -163,8 +163,10 @@ The router markers fell from 126 to 41. Setup after the route is -0.396 ns
 (TNS -4.9) against -0.283 ns (TNS -9.6) before: the repair's estimate of
 +0.025 ns did not hold once the new nets were routed, and the final figure
 was taken in the stage's own session, which still held the hold repair's
-constraints. The stage's new setup check would stop on it. No antenna
-stage, fill or sign-off run followed on E2.
+constraints. Judged in a session of its own with only the functional
+constraints, E2's database gives -0.288 ns (TNS -4.8), within the stage's
+new setup check (``eco_estimates.rst``). No antenna stage, fill or sign-off
+run followed on E2.
 
 Own checks on E2's database, with E2's final SPEF files:
 

@@ -410,13 +410,49 @@ standard-cell area, recorded from P6 on.
      - 1,021,353
    * - E2
      - eco-r12
-     - ECO stage on R12's routed database
-     - -0.396 (extracted)
-     - -4.9
+     - ECO stage on R12's routed database (judged again in a session of its own)
+     - -0.288 (extracted)
+     - -4.8
      - 0.021
      - 
      - 41 (router)
      - 1,021,845
+   * - E3
+     - eco-estimates
+     - ECO stage on R12 with estimates for the changed nets
+     - -0.243 (extracted)
+     - -17.2
+     - 0.021
+     - 
+     - 56 (router)
+     - 1,022,296
+   * - A0
+     - antenna-six-iterations
+     - antenna stage on E3, stopped in its second round
+     - 
+     - 
+     - 
+     - 
+     - 547 (router, first round)
+     - 
+   * - A1
+     - antenna-macro-blockage
+     - antenna stage on E3, Metal4 blocked over the SRAMs
+     - -0.228 (extracted)
+     - -23.0
+     - 0.020
+     - 
+     - 29 (router), 7 antenna nets
+     - 1,029,852
+   * - F2
+     - signoff-a1
+     - full sign-off of A1's final database: FAIL (routing, antenna, lvs, slack, clocks, electrical; drc clean)
+     - -0.307
+     - -14.96
+     - 0.018
+     - 
+     - 14 (router), 0 (deck)
+     - 1,029,852
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -424,5 +460,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

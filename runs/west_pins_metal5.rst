@@ -122,8 +122,9 @@ straps of the supply grid, a grid fault that the earlier checks did not
 show. The IR drop was measured on the traffic workload only; the BIST
 workload was not run.
 
-``runs/routed.png`` shows R9's final layout, with the Metal5 wires of the
-key pins across the west column.
+The routed picture of that time (``runs/routed.png`` at commit 0dae9f5)
+showed R9's final layout, with the Metal5 wires of the key pins across the
+west column. The picture in ``runs/`` is now that of A1.
 
 P21 to R10: fitted wire capacitance
 -----------------------------------
