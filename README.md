@@ -11,14 +11,17 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
+![Final layout of run A1 after fill](runs/routed.png)
+
 The block is **not signed off**. The make flow runs from synthesis to
-detailed routing, an ECO on the routed database, antenna diodes, fill and
-GDS. The last full sign-off run was made on R9, before the ECO stages and
-the present supply grid existed (run F1, `signoff run
-signoff/nunatak_fw.toml`, figures in `runs/signoff.csv`). It ends in
-SIGNOFF FAIL: 22 checks pass, and routing, antenna, drc, lvs, slack,
-clocks and electrical fail. Each failure stands in `signoff/pending` with
-its figure. Later runs (R11, R12, E1, E2) have stage figures only.
+detailed routing, an ECO on the routed database, antenna diodes, fill,
+GDS and the hand-off views. The last full sign-off run (F2, `signoff run
+signoff/nunatak_fw.toml`, figures in `runs/signoff.csv`, record in
+`runs/eco_estimates.rst`) judged the final database of P22, R12, E3 and
+A1. It ends in SIGNOFF FAIL: 23 checks pass; drc failed only on its old
+pending row, since the kit's deck found no marker, and the row is removed;
+routing, antenna, lvs, slack, clocks and electrical fail. Each failure
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -29,20 +32,19 @@ its figure. Later runs (R11, R12, E1, E2) have stage figures only.
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -2.255 ns at slow in func, capture and bist (1,428 endpoints); hold -0.005 ns at fast; shift meets (sign-off F1). The stage's own extraction of E2's routed database gives func -0.396 ns at slow | `signoff`, run F1; ECO stage, run E2 |
-| Hold buffers under 10% of cell area | 0.51% (320 cells, 5,238 um2 of 1,021,845 um2) on E2's routed database | `scripts/hold_buffers.py`, run E2 |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.865 to 1.133 ns slow, 0.378 to 0.491 ns fast; the four pins of connection bank 0's two macros are the short ones (SRAM clock 2.113 ns slow against 1.92 elsewhere). Placement estimate of C7: 1.072 to 1.160 and 0.445 to 0.488 ns | `scripts/sram_clock_offset.py --spef`, run E2 |
-| Static IR drop within 2% at 1.25 times the greater power | 0.318% on VDD, 0.317% on VSS (limit 1.6%) at 78.59 mW on the BIST run, the greater power (traffic run: 67.07 mW, 0.28%); the BIST run is now the `[power]` workload | `signoff --only power,ir`, run I1 on R9 |
+| Core clock 117.5 MHz, every mode, both corners | setup -0.307 ns at slow in func, capture and bist (271 of 17,607 endpoints, TNS -14.96 ns), worst on the scan_in[7] crossing bound; hold +0.018 ns; shift meets | `signoff`, run F2 |
+| Hold buffers under 10% of cell area | 0.51% (319 cells, 5,229 um2 of 1,029,852 um2) on the final database | `scripts/hold_buffers.py`, run F2's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.885 to 1.150 ns slow, 0.385 to 0.498 ns fast; the short ones are connection bank 0's macros, whose clock trunk is routed along a 1,468 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run F2's database |
+| Static IR drop within 2% at 1.25 times the greater power | 0.30% on VDD, 0.32% on VSS (limit 1.6%) at 81.28 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F2; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P22 |
-| Scan shift through every chain | 8 passed, 0 failed on the netlist of E2's routed database (after the ECO; no fill or diodes yet) | `scripts/scan_shift.sh --database`, run E2 |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the netlist of E2's routed database | `scripts/xcheck.sh --netlist`, run E2 |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist of R9 (all bench runs, `tap_bist` among them) | `signoff`, run F1 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run F2's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run F2's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F2 |
 
-Checks that pass in run F1: design, size, bench, coverage (99.6% of lines,
-99.1% of branches), mutants (29 of 30, 20 of 20 in control logic),
+Checks that pass in run F2: lock, design, size, bench, coverage, mutants,
 structure, equiv, rtl, crossings, gatesim, placement, grid, macros,
 parasitics, corners, sdc, constrained, exceptions, power, ir, goals and
-faults. The lock was not compared in that run; CI compares it.
+faults. The drc check's deck items pass too (density is not checked).
 
 ## Building and testing
 
@@ -61,7 +63,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-eco`, `flow-antenna`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, the ECO on the routed database (repair on extracted wires, reroute of the changed nets), antenna diodes, fill with the final netlist and GDS; `make` alone runs to `flow-final` |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-eco`, `flow-antenna`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, the ECO on the routed database (repair on extracted wires, reroute of the changed nets), antenna diodes, fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
@@ -102,37 +104,43 @@ named in the commit.
 
 ## Open items
 
-- Setup at sign-off missed by 2.255 ns in F1 because the platform's wire
-  capacitance for Metal5 is less than half of the extraction's. With values
-  fitted to the extraction, the routed databases extract at -0.458 ns (R11)
-  and -0.283 ns (R12) (`runs/eco_first.rst`).
-- The ECO stage leaves setup worse than it found it: -5.257 ns after its
-  route on R11 (an untouched net rerouted along a 927 um detour) and
-  -0.396 ns on R12 (-0.283 before). The ECO and antenna stages now stop
-  when setup ends more than 20 ps worse, so `make` does not reach the GDS
-  until this is mended. Why the router took the detour is not found.
-- Detailed routing leaves markers where the channels of the connection
-  banks meet the pins of both macros of a bank: 416 in R11, 126 in R12
-  (the new grid, no global-route overflow), 41 after the ECO's route on
-  R12 (E2), 343 after it on R11. The channel width against the pins that
-  face it needs a floorplan change.
-- The deck's TopVia1 width and Metal5 space markers along the supply grid
-  (3,181 of 3,191 in F1) came from a Metal5 strap pitch that drifted across
-  the rails. The grid now centres each Metal5 strap on a rail of its own net
-  (G2, `runs/power_grid_rail_aligned.rst`); a probe of the kit's deck on the
-  grid finds none of them. R11 and its ECO still carry the old grid; P22
-  and its route R12 have the new one, but no final database or sign-off
-  run of it exists yet.
-- Scan shift and the four-state check on a final netlist with fill and
-  diodes (both pass on E2's routed netlist).
-- The SRAM clock lead of connection bank 0 misses DR-8 with extracted
-  parasitics (0.865 ns slow, 0.378 ns fast, run E2); the clock tree stage's
-  placement estimate does not show it.
-- The hand-off views (`make views`) are tested on a global-routed
-  database only.
-- The ECO stage's repair leaves new nets to wire-load estimates until they
-  are routed (EST-0027); its figures after routing come from a new
-  extraction.
+- Setup misses by 0.307 ns in F2 (271 endpoints). The worst path is
+  `scan_in[7]` into the scan input of the reg_clk flop that heads chain 7.
+  The specification's scan port table times a scan port against clk or
+  reg_clk, but the constraints time every scan port against clk, so this
+  port meets its flop only through the 8.5 ns crossing bound with clk's
+  latency already spent. The constraints or the stitch order must change
+  (for example the reg_clk run in the middle of its chain with a lockup
+  latch at each end), and either needs a new flow from the floorplan. The
+  other misses are verdict, meter and connection-tracker paths at about
+  -0.24 ns.
+- The ECO's repair on the routed database overstates its gain. Changed
+  nets now take the placement estimate (they had no wire at all before,
+  EST-0027), but on long nets in the crowded field it stays below the
+  extraction: on `net33913` 0.191 pF against 0.284 pF, which alone showed
+  a -0.24 ns path met (E3). E3 improved the worst slack by 40 ps while TNS
+  grew from -9.6 to -17.2 ns. The router also lengthens a few untouched
+  nets near its markers in every ECO (E1, E2, E3; a 927 um detour in E1).
+  The stage's 20 ps setup check guards only the worst slack.
+- Router markers: 14 markers and 11 shorts remain after the ECO and
+  antenna routes (F2), on Metal3 against the rails in the logic field and
+  on Metal4 against the supply pins at east-column macro edges; they give
+  the two LVS shorts. Seven nets stay over the antenna ratio.
+- The SRAM clock lead of connection bank 0 misses DR-8 (0.885 ns slow,
+  0.385 ns fast on F2's database). The bank's clock trunk
+  (`sram_clock_channel1_0_1_clk`) is guided out of the crowded channel to
+  the die's west edge and back over the macro, 1,468 um where the same net
+  of every other bank is about 500 um. The clock tree stage's placement
+  estimate does not show it. The trunk has to be routed ahead of the
+  signals in that channel, or the channel needs more capacity.
+- Clock-pin slew at typical is 448.55 ps on 7 pins, worst in connection
+  bank 0 (F2). Slew at the SRAMs' A_DIN pins (1.068 ns at slow) and the
+  tied A_BM and A_BIST_BM pins at typical and fast is over the limit.
+- The Metal4 blockage over the macros is written out in four stage
+  scripts (global route, its repair, ECO, antenna) and belongs in one
+  procedure, with the repeated hold-repair steps below.
+- The hand-off views are written from the final database (F2's) but no
+  check reads them back.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
