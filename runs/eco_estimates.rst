@@ -152,7 +152,8 @@ drc failed only because its pending row held nothing any more::
     fail pending/*: nothing fails under the pending row nunatak_fw:drc: remove the row
 
 The kit's deck found no marker on the GDS of the new grid, where F1 had
-3,191. The row is removed. The other failures, each now a pending row:
+3,191. The row is removed. Excerpts of the worst path, the router markers,
+the antenna line and the IR drop are in ``signoff_f2_excerpts.txt``. The other failures, each now a pending row:
 
 ==========  ==================================================  ============================
 Check       F2                                                  F1 (R9)
