@@ -234,8 +234,11 @@ proc pin_point {block name} {
 # The clk units are cut into eight strips of equal flop count from west to
 # east, so every chain starts and ends at the south edge under its strip. A
 # chain climbs one half of its strip and comes down the other. The reg_clk
-# flops go together at the start of the chain whose strip holds their centre,
-# so one lockup latch serves them and every scan output is launched by clk.
+# flops go together into the chain whose strip holds their centre, after the
+# first clk flop of that chain, so the run has a lockup latch at each end and
+# every scan input and scan output meets a clk flop. The scan pins are timed
+# against clk: a run at the start of the chain left its scan input to meet a
+# reg_clk flop only through the crossing bound, after clk's latency (run F2).
 set clk_units [lsort -integer -index 1 [lsearch -all -inline -index 3 $units clk]]
 set reg_units [lsearch -all -inline -index 3 $units reg_clk]
 set reg_flops 0
@@ -316,15 +319,27 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set best {}
   foreach run $runs {
     foreach leg $legs {
-      set sequence [concat [list $input] $run $leg [list $output]]
+      # The chain's first unit stays a single clk flop ahead of the run.
+      set lead {}
+      if {[llength $run]} {
+        set first [lsearch -exact -all [lmap unit $leg {llength [lindex $unit 0]}] 1]
+        if {![llength $first]} {
+          error "chain $chain has no single clk flop to lead the reg_clk run"
+        }
+        set first [lindex $first 0]
+        set lead [list [lindex $leg $first]]
+        set leg [lreplace $leg $first $first]
+      }
+      set sequence [concat [list $input] $lead $run $leg [list $output]]
       set length [path_length [lmap unit $sequence {lrange $unit 1 2}]]
       if {$best eq "" || $length < [lindex $best 0]} {
-        set best [list $length $sequence [llength $run]]
+        set best [list $length $sequence [llength $lead] [llength $run]]
       }
     }
   }
-  lassign $best length sequence run_length
-  set blocks [concat 0 [lrepeat $run_length 1] [lrepeat [expr {[llength $sequence] - $run_length - 2}] 2] 3]
+  lassign $best length sequence lead_length run_length
+  set blocks [concat 0 [lrepeat $lead_length 4] [lrepeat $run_length 1] \
+    [lrepeat [expr {[llength $sequence] - $lead_length - $run_length - 2}] 2] 3]
   set sequence [improve_order $sequence $blocks 50]
   set seed_total [expr {$seed_total + $length}]
   set final_total [expr {$final_total + [path_length [lmap unit $sequence {lrange $unit 1 2}]]}]
