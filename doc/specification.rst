@@ -390,6 +390,9 @@ stitched by our own script from placement and are equal in length within
 clock domain to the other. Its enable is the launching domain's clock, so
 it is transparent while that clock is low and holds the launched bit across
 the capturing edge. No chain ends on the first stage of a synchronizer.
+The reg_clk flip-flops form one run inside a single chain, after that
+chain's first clk flip-flop, so every chain starts and ends on a clk
+flip-flop and the scan ports are timed against clk alone.
 
 The tap_tck domain stays off the chains. The TAP controller, IR and mode
 registers hold test mode during shift, and the remaining TAP flip-flops

@@ -76,7 +76,9 @@ flip-flops in shift order from ``scan_in`` to ``scan_out``, and the place
 of every lockup latch. A lockup latch sits wherever a chain passes from a
 clk flip-flop to a reg_clk flip-flop or back. Its enable is the clock of
 the launching domain, so it is transparent while that clock is low and
-holds the shifted bit across the capturing edge.
+holds the shifted bit across the capturing edge. The reg_clk flip-flops
+form one run in a single chain, with a lockup latch at each end, and every
+chain starts and ends on a clk flip-flop.
 
 The SRAMs are black boxes to the pattern generator. The read capture
 registers at their outputs capture unknown values in a capture cycle and
