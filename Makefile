@@ -2,7 +2,7 @@ CONFIG := signoff/nunatak_fw.toml
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model bench lint ci ci-function ci-flow early check-floorplan signoff clean
+.PHONY: all model bench lint ci ci-function ci-flow early check-floorplan check-views signoff clean
 
 all: flow-final
 
@@ -35,9 +35,14 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
 
+# HAND-OFF VIEWS
+check-views: views
+	bash scripts/check_views.sh --views $(FLOW_VIEWS) --out $(BUILD)/views_check
+	bash scripts/check_views_fails.sh --views $(FLOW_VIEWS)
+
 # SIGN-OFF
 signoff:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/bench
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/bench $(BUILD)/views_check
