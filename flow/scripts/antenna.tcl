@@ -30,25 +30,16 @@ proc route_markers {} {
 # in the global route stage. Without it a net that gained a diode was guided
 # over the east column on Metal4 and Metal5, and the router left 135 shorts
 # with the macros' supply pins on that one net (run A0).
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
 for {set round 1} {$round <= 2} {incr round} {
   set violations [check_antennas]
   puts "Antenna round $round: $violations nets over the ratio"
   if {$violations == 0} break
   set before [llength [$block getInsts]]
-  set macro_blockages {}
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $sram_master} continue
-    set box [$inst getBBox]
-    lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set macro_blockages [block_metal4_over_macros]
   $sram_master setType CORE
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion
   $sram_master setType BLOCK
-  foreach blockage $macro_blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+  unblock_metal4 $macro_blockages
   puts "Antenna round $round: [expr {[llength [$block getInsts]] - $before}] diodes"
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point

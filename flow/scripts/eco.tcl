@@ -28,14 +28,7 @@ report_limits "ECO, routed"
 # As in the global route stage: the SRAMs are plain cells with Metal4 blocked
 # over them while the changed nets are routed globally, and blocks again for
 # legalization and detailed routing.
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set macro_blockages {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $sram_master} continue
-  set box [$inst getBBox]
-  lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set macro_blockages [block_metal4_over_macros]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.3
@@ -144,9 +137,7 @@ dict for {name pins} $pins_after {
 puts "ECO: $changed new or resized cells, $rerouted nets rerouted"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+unblock_metal4 $macro_blockages
 $sram_master setType BLOCK
 check_placement -verbose
 global_connect

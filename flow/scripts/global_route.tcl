@@ -32,19 +32,7 @@ proc legalize {} {
 }
 $sram_master setType CORE
 
-# Metal4 over a macro is nine tenths supply pins. The router still counted the
-# gaps as capacity and ran buses between channels of one column straight over
-# the macros, where they overflowed. Metal4 is blocked over every macro while
-# routing globally, so that such wires turn in the logic field.
-set block [ord::get_db_block]
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set macro_blockages {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $sram_master} continue
-  set box [$inst getBBox]
-  lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set macro_blockages [block_metal4_over_macros]
 
 # GLOBAL ROUTE
 pin_access
@@ -89,9 +77,7 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+unblock_metal4 $macro_blockages
 
 # ANTENNAS
 # Scan enable, test mode and the BIST controls span the macro field on long

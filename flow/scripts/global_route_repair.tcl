@@ -18,14 +18,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set macro_blockages {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $sram_master} continue
-  set box [$inst getBBox]
-  lappend macro_blockages [odb::dbObstruction_create $block $metal4 \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set macro_blockages [block_metal4_over_macros]
 proc legalize {} {
   global sram_master
   $sram_master setType BLOCK
@@ -79,9 +72,7 @@ legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
 
-foreach blockage $macro_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+unblock_metal4 $macro_blockages
 $sram_master setType BLOCK
 check_placement -verbose
 global_connect

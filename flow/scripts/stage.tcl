@@ -49,6 +49,35 @@ proc set_wire_parasitics {} {
   }
 }
 
+# METAL4 OVER THE MACROS
+# Metal4 over a macro is nine tenths supply pins. The global router still
+# counted the gaps as capacity and ran buses between channels of one column
+# straight over the macros, where they overflowed. Every stage that routes
+# globally (global route, its repair, the ECO and the antenna rounds) blocks
+# Metal4 over each macro while it does, so that such wires turn in the logic
+# field, and takes the blockages away before the detailed router runs.
+proc block_metal4_over_macros {} {
+  set block [ord::get_db_block]
+  set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $metal4 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $blockages] != 16} {
+    error "Metal4 blocked over [llength $blockages] macros, not the sixteen SRAMs"
+  }
+  return $blockages
+}
+
+proc unblock_metal4 {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
 # AREA
 # Returns the count and area of standard cells and the area of macros.
 proc placed_area {} {
