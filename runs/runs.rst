@@ -453,6 +453,42 @@ standard-cell area, recorded from P6 on.
      - 
      - 14 (router), 0 (deck)
      - 1,029,852
+   * - P23
+     - scan-run-inside-chain
+     - whole flow from synthesis with the reg_clk run inside chain 7, to the global-route repair
+     - -0.267
+     - -50.1
+     - 0.050
+     - 0
+     - not routed
+     - 1,020,596
+   * - K1
+     - clock-layers-metal4-metal5
+     - global route only on P23's clock tree, clock nets on Metal4 and Metal5 (probe)
+     - 
+     - 
+     - 
+     - 24
+     - not routed
+     - 
+   * - R13
+     - detailed-route-scan-run
+     - detailed route of P23's database (12 threads)
+     - -0.475 (extracted)
+     - -8.7
+     - -0.003
+     - 0
+     - 121 (router), 720 antenna nets
+     - 1,020,596
+   * - E4
+     - eco-scan-run
+     - ECO stage on R13
+     - -0.450 (extracted)
+     - -104.5
+     - 0.021
+     - 
+     - 66 (router)
+     - 1,022,447
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -460,5 +496,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2 and F3 in ``scan_run_inside_chain.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

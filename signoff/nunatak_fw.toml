@@ -53,7 +53,7 @@ reason = "scan flops replace the plain ones after synthesis, and the chains are 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches where a chain passes from the reg_clk part to the clk part"
+reason = "scan lockup latches at each end of the reg_clk run inside its chain, where the chain passes between clk and reg_clk flops"
 
 # CROSSINGS
 [[crossing]]
