@@ -489,6 +489,24 @@ standard-cell area, recorded from P6 on.
      - 
      - 66 (router)
      - 1,022,447
+   * - A2
+     - antenna-scan-run
+     - antenna stage on E4, refused by its setup check (-0.499 against -0.450 ns)
+     - -0.499 (extracted)
+     - -107.2
+     - 0.020
+     - 
+     - 77 (router), 0 antenna nets
+     - 1,029,251
+   * - F3
+     - signoff-a2
+     - full sign-off of A2's refused database, finished by hand in variant a2
+     - -0.493
+     - -83.98
+     - met
+     - 
+     - 34 (router)
+     - 1,029,251
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
