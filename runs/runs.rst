@@ -503,7 +503,7 @@ standard-cell area, recorded from P6 on.
      - full sign-off of A2's refused database, finished by hand in variant a2
      - -0.493
      - -83.98
-     - met
+     - 0.011
      - 
      - 34 (router)
      - 1,029,251

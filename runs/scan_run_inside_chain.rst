@@ -177,3 +177,97 @@ The stage was kept, since it mends hold at the fast corner and improves the
 worst endpoint, which is what sign-off judges; its TNS loss is an open item.
 The ECO needs a guard on TNS as well as on the worst slack, and estimates
 for the nets it changes that follow the routed lengths.
+
+A2: antenna stage on E4, refused by its setup check
+---------------------------------------------------
+
+The antenna stage ran on E4 (12 threads, 1 h 7 min) and stopped at its
+own check::
+
+    Antenna round 1: 719 nets over the ratio
+    Antenna round 1: 1217 diodes
+    Antenna round 1: 43 router markers
+    Antenna round 2: 25 nets over the ratio
+    Antenna round 2: 33 diodes
+    Antenna round 2: 77 router markers
+    [INFO ANT-0002] Found 0 net violations.
+    Antenna stage: 53404 cells, 1029251 um2 of standard cells
+    Antenna stage, func: setup -0.499 ns (TNS -107.224), hold 0.133 ns at slow, 0.020 ns at fast
+    Antenna stage: 72 pins over the slew limit, 0 over the capacitance limit
+    Error: antenna.tcl, 62 The antenna stage left func setup at -0.499 ns, worse than -0.450 ns before it
+
+Markers after each of the router's iterations::
+
+    round 1: 13060 1648 1299 121 77 74 74 61 61 57 55 55 44 44 44 43 43
+    round 2: 1115 189 163 92 86 86 86 86 84 84 84 84 77
+
+Every antenna net is mended by OpenROAD's count, where A1 left seven, but
+the second round's 33 diodes cost the router more than the whole first
+round did in A1 (29 markers there), and setup lost 49 ps. Which of the two
+rounds lost it was not measured, since the stage judges only its end.
+
+The make flow stops here, as it should. To see every class of violation of
+this layout at once, the refused database (``5_4_antenna_candidate.odb``)
+was copied by hand into a flow variant of its own (``a2``), the finish
+stage made its fill, final netlist and GDS there, and sign-off F3 ran on
+that variant. F3 therefore judges a database that the flow itself does
+not hand on.
+
+F3: full sign-off of A2's database
+----------------------------------
+
+``signoff run signoff/nunatak_fw.toml -D variant=a2 -j 9 --record`` on the
+variant ``a2`` (flow at commit 1922382; 1 h 17 min). The view script, the own
+checks and, for 18 minutes, a rebuild of the variant's early stages that a
+make target had started shared the machine. The verdict::
+
+    SIGNOFF FAIL nunatak_fw (not signed off): 24 passed; failed: antenna; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The antenna check found no net over the ratio; it failed only on its old
+pending row, which is removed. The scan input bound of F2 is gone: no
+scan port is on a failing path. Excerpts are in ``signoff_f3_excerpts.txt``.
+
+==========  ==================================================  ===================================
+Check       F3                                                  F2
+==========  ==================================================  ===================================
+routing     34 markers, 21 shorts (24 Metal4 at SRAM supply     14 markers, 11 shorts
+            pins, 5 Metal3 at rails, 5 Metal5 signal pairs)
+antenna     pass (0 nets)                                       7 nets
+lvs         3 shorts, one joining VDD and VSS with a signal     2 shorts
+drc         pass (deck items; density not checked)                pass
+slack       setup -0.493 ns, 616 endpoints, TNS -83.98 ns;      setup -0.307 ns, 271 endpoints,
+            hold +0.011 ns                                      TNS -14.96 ns; hold +0.018 ns
+clocks      417.95 ps at typical on 6 pins                      448.55 ps on 7 pins
+electrical  65 slew pins at slow, 42 at typical, 94 at fast     64, 57 and 70; 2 capacitance pins
+IR drop     0.29% VDD, 0.32% VSS at 81.4 mW (pass)              0.30% and 0.32% at 81.28 mW
+==========  ==================================================  ===================================
+
+The worst path starts at ``u_conn_track.compare_tuple[8]``, whose output
+and the buffer after it each drive about 0.26 pF, and an sg13g2_xnor2_1
+then drives 0.149 pF with a slew of 1.94 ns (1.98 ns of delay). The buffer
+is ``place33913``, on the net that E3's repair also underestimated. These
+gates stay weak because the slew limit of the cells (2.5 ns) never calls
+for them, and the repair judged them on estimates.
+
+Own checks on F3's database (after fill; SPEF files of the antenna stage's
+judgement):
+
+- ``scripts/hold_buffers.py``: 315 hold cells, 5,144 um2 of 1,029,251 um2,
+  0.50% (limit 10%), pass.
+- ``scripts/sram_clock_offset.py --spef``: slow lead 0.510 to 0.875 ns,
+  fast 0.225 to 0.379 ns, FAIL on both corners. Connection bank 0 is the
+  shortest. At the clock tree stage the placement estimate gave 1.147 ns;
+  the register tree arrives 0.44 ns earlier once extracted (2.99 against
+  3.43 ns at slow), while the SRAM branch does not. F2 had 0.885 to
+  1.150 ns on the same tree design; the cause of the drop was not traced.
+- ``scripts/scan_shift.sh --database``: ``8 passed, 0 failed``.
+- ``scripts/xcheck.sh --netlist``: ``12900 samples, 171 keys accepted, 167
+  verdicts, 0 unknown, 0 errors``, PASS.
+- ``scripts/check_views.sh`` on the 18 views that the view script wrote
+  from this database: 5 of 5 items pass (281 ports in the LEF and every
+  Liberty view, clock to ``verdict_valid`` 1.709 ns fast against 3.974 ns
+  slow, every loaded net annotated in both SPEF files, the four mode SDCs
+  read clean), and ``scripts/check_views_fails.sh`` saw it fail on the
+  planted view. The views were written by running the view script for
+  each file in the variant, since ``make views`` rebuilds the variant's
+  stages first.

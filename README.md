@@ -11,17 +11,21 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-![Final layout of run A1 after fill](runs/routed.png)
+![Final layout of A2's database after fill](runs/routed.png)
 
 The block is **not signed off**. The make flow runs from synthesis to
 detailed routing, an ECO on the routed database, antenna diodes, fill,
-GDS and the hand-off views. The last full sign-off run (F2, `signoff run
-signoff/nunatak_fw.toml`, figures in `runs/signoff.csv`, record in
-`runs/eco_estimates.rst`) judged the final database of P22, R12, E3 and
-A1. It ends in SIGNOFF FAIL: 23 checks pass; drc failed only on its old
-pending row, since the kit's deck found no marker, and the row is removed;
-routing, antenna, lvs, slack, clocks and electrical fail. Each failure
-stands in `signoff/pending` with its figure.
+GDS and the hand-off views. In the last run of the whole flow (P23, R13, E4,
+A2; record in `runs/scan_run_inside_chain.rst`) the antenna stage stopped at
+its own check, because its diodes left func setup 49 ps worse than the ECO
+had (-0.499 against -0.450 ns). Its refused database was finished by hand in
+a flow variant of its own and judged by the full sign-off run F3 (`signoff
+run signoff/nunatak_fw.toml -D variant=a2`, figures in `runs/signoff.csv`).
+F3 ends in SIGNOFF FAIL: 24 checks pass; antenna failed only on its old
+pending row, since no net is over the ratio any more, and the row is
+removed; routing, lvs, slack, clocks and electrical are open; drc passes
+(the deck's items; density is not checked). Each failure stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,19 +36,19 @@ stands in `signoff/pending` with its figure.
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -0.307 ns at slow in func, capture and bist (271 of 17,607 endpoints, TNS -14.96 ns), worst on the scan_in[7] crossing bound; hold +0.018 ns; shift meets | `signoff`, run F2 |
-| Hold buffers under 10% of cell area | 0.51% (319 cells, 5,229 um2 of 1,029,852 um2) on the final database | `scripts/hold_buffers.py`, run F2's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.885 to 1.150 ns slow, 0.385 to 0.498 ns fast; the short ones are connection bank 0's macros, whose clock trunk is routed along a 1,468 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run F2's database |
-| Static IR drop within 2% at 1.25 times the greater power | 0.30% on VDD, 0.32% on VSS (limit 1.6%) at 81.28 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F2; run I1 |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), one lockup latch | `runs/chain_report.txt`, run P22 |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run F2's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run F2's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F2 |
+| Core clock 117.5 MHz, every mode, both corners | setup -0.493 ns at slow in func, capture and bist (616 of 17,608 endpoints, TNS -83.98 ns), worst on `u_conn_track.forward_hit[3]`, most of the rest on the meter's level registers; hold +0.011 ns; shift meets | `signoff`, run F3 |
+| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,029,251 um2) on the final database | `scripts/hold_buffers.py`, run F3's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.510 to 0.875 ns slow, 0.225 to 0.379 ns fast (F2: 0.885 to 1.150 and 0.385 to 0.498); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run F3's database |
+| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.4 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F3; run I1 |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run F3's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run F3's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F3 |
 
-Checks that pass in run F2: lock, design, size, bench, coverage, mutants,
-structure, equiv, rtl, crossings, gatesim, placement, grid, macros,
-parasitics, corners, sdc, constrained, exceptions, power, ir, goals and
-faults. The drc check's deck items pass too (density is not checked).
+Checks that pass in run F3: lock, design, size, structure, bench, coverage,
+mutants, equiv, rtl, crossings, gatesim, placement, grid, macros,
+parasitics, corners, sdc, constrained, exceptions, power, ir, drc, goals and
+faults.
 
 ## Building and testing
 
@@ -67,6 +71,7 @@ which must fail. Other targets:
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
+| `make check-views` | reads the views back: files, LEF pins, each Liberty view's pins and arcs (fast clock-to-output under 0.9 of slow), netlist with each SPEF, each mode SDC; then the same check on a planted bad view, which must fail |
 | `make flow-timing` | placed timing of the four modes |
 | `make signoff` | the whole sign-off run |
 
@@ -104,49 +109,51 @@ named in the commit.
 
 ## Open items
 
-- Setup misses by 0.307 ns in F2 (271 endpoints). The worst path is
-  `scan_in[7]` into the scan input of the reg_clk flop that heads chain 7.
-  The specification's scan port table times a scan port against clk or
-  reg_clk, but the constraints time every scan port against clk, so this
-  port meets its flop only through the 8.5 ns crossing bound with clk's
-  latency already spent. The constraints or the stitch order must change
-  (for example the reg_clk run in the middle of its chain with a lockup
-  latch at each end), and either needs a new flow from the floorplan. The
-  other misses are verdict, meter and connection-tracker paths at about
-  -0.24 ns.
-- The ECO's repair on the routed database overstates its gain. Changed
-  nets now take the placement estimate (they had no wire at all before,
-  EST-0027), but on long nets in the crowded field it stays below the
-  extraction: on `net33913` 0.191 pF against 0.284 pF, which alone showed
-  a -0.24 ns path met (E3). E3 improved the worst slack by 40 ps while TNS
-  grew from -9.6 to -17.2 ns. The router also lengthens a few untouched
-  nets near its markers in every ECO (E1, E2, E3; a 927 um detour in E1).
-  The stage's 20 ps setup check guards only the worst slack.
-- Router markers: 14 markers and 11 shorts remain after the ECO and
-  antenna routes (F2), on Metal3 against the rails in the logic field and
-  on Metal4 against the supply pins at east-column macro edges; they give
-  the two LVS shorts. Seven nets stay over the antenna ratio.
-- The SRAM clock lead of connection bank 0 misses DR-8 (0.885 ns slow,
-  0.385 ns fast on F2's database). The bank's clock trunk
-  (`sram_clock_channel1_0_1_clk`) is guided out of the crowded channel to
-  the die's west edge and back over the macro, 1,468 um where the same net
-  of every other bank is about 500 um. The clock tree stage's placement
-  estimate does not show it. The trunk has to be routed ahead of the
-  signals in that channel, or the channel needs more capacity.
-- Clock-pin slew at typical is 448.55 ps on 7 pins, worst in connection
-  bank 0 (F2). Slew at the SRAMs' A_DIN pins (1.068 ns at slow) and the
-  tied A_BM and A_BIST_BM pins at typical and fast is over the limit.
-- The Metal4 blockage over the macros is written out in four stage
-  scripts (global route, its repair, ECO, antenna) and belongs in one
-  procedure, with the repeated hold-repair steps below.
-- The hand-off views are written from the final database (F2's) but no
-  check reads them back.
+- Setup misses by 0.493 ns in F3 (616 endpoints, TNS -83.98 ns). The
+  `scan_in[7]` bound of F2 is gone, since every chain now starts on a clk
+  flop. The worst path is `u_conn_track.compare_tuple` to
+  `u_conn_track.forward_hit`; 615 of the misses are the meter's level
+  registers behind `u_rule_merge.meter_select`.
+- The ECO's repair on the routed database overstates its gain, and its
+  20 ps check guards only the worst slack. On R13 it took the worst
+  endpoint from -0.475 to -0.450 ns but TNS from -8.7 to -104.5 ns (E4):
+  a buffer that the repair put into the meter's select tree cost every
+  bucket 0.19 ns once routed. The changed nets take the placement
+  estimate, which stays below the routed length in the crowded field
+  (also E3, `net33913`: 0.191 pF against 0.284 pF).
+- The antenna stage stops the make flow after E4: its second round of 33
+  diodes took the router from 43 to 77 markers and setup from -0.450 to
+  -0.499 ns (A2). Its database reached sign-off only by hand (F3).
+- Router markers: F3 has 34 (5 Metal3 shorts against the rails in the logic
+  field, 24 Metal4 shorts against SRAM supply pins at the pin edges, 5
+  Metal5 shorts between signals) and 21 shorts; lvs: 3 shorts, one of them
+  joining VDD and VSS with a signal net.
+- The SRAM clock lead misses DR-8 on every macro in F3 (0.510 to 0.875 ns
+  slow). Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
+  guided from its tile buffer west to the core edge and back on Metal5,
+  1,498 um for a 494 um span, because Metal3 in its channel is full and
+  Metal4 is blocked over the macros. A probe with the clock nets on Metal4
+  and Metal5 (K1) cured that net but moved the detour to the east column
+  and left overflow. Why the other banks' leads fell from F2 to F3 was not
+  traced.
+- Clock-pin slew at typical is 417.95 ps on 6 pins, worst in connection
+  bank 0 (F3). Register-tree nets such as `clknet_6_3_0_clk_regs` serve
+  capture registers in two channels of one column and are guided around
+  the macro between them (2,189 um for a 641 um span). A tree branch for
+  each channel, as the SRAMs have, was not tried.
+- Slew over the limit at the SRAMs' A_DIN pins (65 pins at slow, worst
+  1.143 ns) and at the tied A_BM and A_BIST_BM pins at typical (42) and
+  fast (94), F3.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
   and write paths to the banks would leave margin.
 - The hold-repair steps of the clock-tree, global-route and repair stages
   repeat each other and belong in one procedure.
+- The views check (`make check-views`) passed on the views of F3's
+  database, written by the view script in that variant; `make views` itself
+  needs the base variant's final database, which the refused antenna stage
+  did not write.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement. The reserve stage on the merge and meter side is the
   planned fallback.
