@@ -507,6 +507,33 @@ standard-cell area, recorded from P6 on.
      - 
      - 34 (router)
      - 1,029,251
+   * - E5
+     - eco-global-route-estimates
+     - ECO on R13 with global routes as the estimate source (probe), RSZ-0074
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - E6
+     - eco-estimate-capacitance
+     - ECO on R13 with the estimate's wire capacitance 1.45 times (probe), refused by the stage's check
+     - -1.080 (extracted)
+     - -364.9
+     - 0.011
+     - 
+     - 
+     - 1,023,739
+   * - A3
+     - antenna-one-round
+     - antenna stage on E4 with one round (probe), refused by its check
+     - -0.548 (extracted)
+     - -107.1
+     - 0.020
+     - 
+     - 43 (router), 25 antenna nets
+     - 1,029,071
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -514,5 +541,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2 and F3 in ``scan_run_inside_chain.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

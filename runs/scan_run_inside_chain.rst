@@ -271,3 +271,32 @@ judgement):
   planted view. The views were written by running the view script for
   each file in the variant, since ``make views`` rebuilds the variant's
   stages first.
+
+Probes after F3
+---------------
+
+Three probes ran on copies of the base variant's databases in flow
+variants of their own, with stage scripts changed outside the repository
+(7 threads each, two at a time). None was taken into the flow.
+
+- E5, the ECO stage on R13 with the global routes as the source of
+  estimates for changed nets (``est::set_parasitics_src global_routing``)
+  in place of the placement estimate. It stopped at the first repair,
+  since a session that reads a routed database holds no global routes::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place28036/X' and net 'net28036' at grid (1328400, 1868400): found route to 1 pins, expected 4
+
+- E6, the ECO stage on R13 with the placement estimate's wire capacitance
+  raised 1.45 times, the ratio of routed to estimated capacitance on
+  ``net33913``. The repair then saw its own changes as slow and worked on
+  them, and the route confirmed the loss; the stage's check stopped it::
+
+      ECO, repaired, func: setup -1.222 ns (TNS -676.466), hold 0.067 ns at slow, -0.003 ns at fast
+      ECO, final, func: setup -1.080 ns (TNS -364.883), hold 0.140 ns at slow, 0.011 ns at fast
+
+- A3, the antenna stage on E4 with its first round only. It ends with 43
+  router markers and 25 antenna nets, and setup at -0.548 ns, worse than
+  the two rounds of A2 (-0.499 ns). The first round's 1,217 diodes cost
+  the worst path about 0.1 ns, so the diodes on long critical nets need
+  timing repair after them, or another cure on those nets, rather than
+  fewer rounds.

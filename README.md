@@ -120,10 +120,15 @@ named in the commit.
   a buffer that the repair put into the meter's select tree cost every
   bucket 0.19 ns once routed. The changed nets take the placement
   estimate, which stays below the routed length in the crowded field
-  (also E3, `net33913`: 0.191 pF against 0.284 pF).
+  (also E3, `net33913`: 0.191 pF against 0.284 pF). Global routes as the
+  estimate source fail in a session on a routed database (RSZ-0074, probe
+  E5), and a larger wire capacitance in the estimate made the repair worse
+  (-1.080 ns, probe E6).
 - The antenna stage stops the make flow after E4: its second round of 33
   diodes took the router from 43 to 77 markers and setup from -0.450 to
-  -0.499 ns (A2). Its database reached sign-off only by hand (F3).
+  -0.499 ns (A2). Its database reached sign-off only by hand (F3). The
+  first round alone leaves -0.548 ns (probe A3), so the diodes on long
+  critical nets need a timing repair after them.
 - Router markers: F3 has 34 (5 Metal3 shorts against the rails in the logic
   field, 24 Metal4 shorts against SRAM supply pins at the pin edges, 5
   Metal5 shorts between signals) and 21 shorts; lvs: 3 shorts, one of them
