@@ -1,9 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 set ::clock_tree_built 1
-open_stage 5_3_eco.odb func
+open_stage 5_2_route.odb func
 set_propagated_clock [all_clocks]
-set setup_before [judge_database 5_3_eco.odb 5_4_antenna_before "Antenna stage, before"]
+set setup_before [judge_database 5_2_route.odb 5_3_antenna_before "Antenna stage, before"]
 set block [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -21,10 +21,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Sixteen iterations: after the diodes of the first round on E3's database
 # the markers still fell from 593 to 547 in the sixth iteration, at about a
 # minute and a half each.
-set route_options [list -output_drc $::env(REPORTS_DIR)/5_4_antenna_drc.rpt \
+set route_options [list -output_drc $::env(REPORTS_DIR)/5_3_antenna_drc.rpt \
   -droute_end_iter 16 -drc_report_iter_step 4 -verbose 1]
 proc route_markers {} {
-  regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/5_4_antenna_drc.rpt]
+  regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/5_3_antenna_drc.rpt]
 }
 # Metal4 is blocked over the SRAMs while the diode repair routes globally, as
 # in the global route stage. Without it a net that gained a diode was guided
@@ -45,19 +45,23 @@ for {set round 1} {$round <= 2} {incr round} {
     odb::dbAccessPoint_destroy $point
   }
   if {[catch {detailed_route {*}$route_options} message]} {
-    write_db $::env(RESULTS_DIR)/5_4_antenna_unfinished.odb
+    write_db $::env(RESULTS_DIR)/5_3_antenna_unfinished.odb
     error "detailed route stopped: $message"
   }
   puts "Antenna round $round: [route_markers] router markers"
 }
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.rpt
-write_db $::env(RESULTS_DIR)/5_4_antenna_candidate.odb
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
+write_db $::env(RESULTS_DIR)/5_3_antenna_candidate.odb
 
 # FIGURES ON THE NEW WIRES
 lassign [placed_area] cell_count cell_area macro_area
 puts [format "Antenna stage: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
-set setup_after [judge_database 5_4_antenna_candidate.odb 5_4_antenna "Antenna stage"]
-check_setup_kept "The antenna stage" $setup_before $setup_after
-file rename -force $::env(RESULTS_DIR)/5_4_antenna_candidate.odb $::env(RESULTS_DIR)/5_4_antenna.odb
+set setup_after [judge_database 5_3_antenna_candidate.odb 5_3_antenna "Antenna stage"]
+# The diodes load critical nets, and the ECO stage after this one repairs
+# timing on their wires: on E4's database the first round cost the worst path
+# 49 ps (run A2), so the stage may give up 0.15 ns. A detour such as E1's
+# (4.8 ns) still stops it.
+check_setup_kept "The antenna stage" $setup_before $setup_after 0.15
+file rename -force $::env(RESULTS_DIR)/5_3_antenna_candidate.odb $::env(RESULTS_DIR)/5_3_antenna.odb

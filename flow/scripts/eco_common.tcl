@@ -24,12 +24,13 @@ proc report_limits {label} {
 }
 
 
-# A repair stage must not leave setup worse than it found it. On R11 the
+# A repair stage must not leave setup worse than it found it, by more than a
+# tolerance of 20 ps unless the stage gives its own. On R11 the
 # ECO's router rerouted an untouched net along a 927 um detour (60 um
 # before) and func setup fell from -0.458 to -5.257 ns (run E1). The stage
 # then stops, and its database stays under the name it was written to.
-proc check_setup_kept {stage before after} {
-  if {$after < $before - 0.02} {
+proc check_setup_kept {stage before after {tolerance 0.02}} {
+  if {$after < $before - $tolerance} {
     error [format "%s left func setup at %.3f ns, worse than %.3f ns before it" $stage $after $before]
   }
 }
