@@ -131,11 +131,14 @@ proc local_ties {} {
     }
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
+    # Diodes stay on the net that keeps the tie: a group of diodes alone
+    # would make a net without a gate. Destroying them instead crashed the
+    # diode repair later in the same session (run E8, in setDiodeLoc).
     set loads {}
     foreach iterm [$net getITerms] {
-      if {$iterm ne $output} {
-        lappend loads [list {*}[pin_xy $iterm] $iterm]
-      }
+      if {$iterm eq $output} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lappend loads [list {*}[pin_xy $iterm] $iterm]
     }
     if {[llength $loads] == 0} continue
     set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
@@ -301,8 +304,10 @@ proc detach_diodes {} {
         set best_distance $d
       }
     }
+    # A diode whose net has no gate left stays where it is.
     if {$gate eq ""} {
-      error "diode [$inst getName] on [$net getName] has no gate"
+      puts "ECO: diode [$inst getName] on [$net getName] has no gate and stays on its net"
+      continue
     }
     $diode_pin disconnect
     lappend detached $diode_pin $gate
@@ -336,8 +341,13 @@ set_dont_touch $hold_cells
 # Buffer removal needs a wire tree for the nets around the buffer, which the
 # extracted nets do not have: it stopped the repair with GRT-0703, and alone
 # it crashed in estimateSlewsAfterBufferRemoval.
+# The setup repair only sizes gates and swaps pins: it adds no buffer and no
+# clone, since a new net's estimate falls far short of its routed wire. E4's
+# buffer in the meter's select tree read as a gain and cost 615 endpoints
+# 0.19 ns once routed; in E8 the repair with buffers read TNS -59.9 ns on
+# estimates, against -9.6 ns before it. A resized gate keeps its wires.
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10 \
-  -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_touch $hold_cells
 attach_diodes $detached_diodes
 report_mode "ECO round $::env(ECO_ROUND), repaired, func"
