@@ -534,6 +534,51 @@ standard-cell area, recorded from P6 on.
      - 
      - 43 (router), 25 antenna nets
      - 1,029,071
+   * - A4
+     - antenna-before-eco
+     - antenna stage on R13, ahead of the ECO; kept (tolerance 0.15 ns)
+     - -0.525 (extracted)
+     - -9.6
+     - -0.002
+     - 
+     - 82 (router), 1 antenna net
+     - 1,027,428
+   * - E7
+     - eco-rounds-first
+     - ECO round 1 on A4; a fanout buffer on a net with diodes, 2.88 ns; not kept
+     - -1.184 (extracted)
+     - -368.8
+     - 0.017
+     - 
+     - 30 (router)
+     - 1,038,058
+   * - E8
+     - eco-rounds-diodes-off
+     - ECO round 1 on A4 with the diodes off during the repair; crashed in the diode repair (signal 11)
+     - 
+     - 
+     - 
+     - 
+     - 16 (router, before the crash)
+     - 
+   * - E9
+     - eco-rounds-sizing
+     - ECO round 1 on A4, setup repair by sizing and pin swaps; kept, final database
+     - -0.455 (extracted)
+     - -14.0
+     - 0.020
+     - 
+     - 33 (router), 1 antenna net
+     - 1,035,839
+   * - F4
+     - signoff-e9
+     - full sign-off of E9's final database
+     - -0.450
+     - -6.84
+     - 0.014
+     - 
+     - 16 (router)
+     - 1,035,839
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -541,5 +586,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.
