@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # Repair after detailed routing and the antenna diodes, on extracted wires:
-# ties and diodes beside their pins, registers on upper clock tree nets
-# moved to leaf buffers, electrical limits, setup by sizing and pin swaps,
-# hold, then the router's markers. Only new, resized and moved cells move,
+# setup by sizing on the extraction, buffers after weak drivers on
+# violating paths, ties and diodes beside their pins, registers on upper
+# clock tree nets moved to leaf buffers, electrical limits, hold, then the
+# router's markers. Only new, resized and moved cells move,
 # and only the nets whose pins changed or moved are routed again; every
 # other wire stays as the router left it.
 #
@@ -24,7 +25,8 @@
 # after E9 had been measured under the stricter 5% alone, which refused it.
 # The last kept database is the stage's result, the input itself if no round
 # is kept. A round takes about 35 minutes on 12 threads, and one round is
-# run: a second one has not been tried.
+# run: a second one has not been tried. With the sizing on the extraction
+# (E10) the round took A4 from -0.525 to -0.083 ns, TNS -9.6 to -0.4 ns.
 set rounds 1
 
 proc run_session {script environment} {

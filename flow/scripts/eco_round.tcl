@@ -225,7 +225,8 @@ proc diodes_beside_gates {} {
 # buffer in the corridor 450 um into the channel of connection bank 0, and
 # gave the register on it 418 ps of slew at typical against the clock-pin
 # limit of 150 ps (483 ps at slow). A register on such a net with more than
-# 0.3 ns at slow moves to the output of the nearest leaf buffer of the same
+# 0.17 ns at slow, which is the limit of 150 ps at typical scaled by the
+# ratio 483/418 seen there, moves to the output of the nearest leaf buffer of the same
 # net that drives fewer than eight pins, where its neighbours are clocked,
 # so its latency follows theirs. SRAM clock pins stay where they are.
 proc rehang_clock_sinks {} {
@@ -252,7 +253,7 @@ proc rehang_clock_sinks {} {
         error "no timing pin for [[$sink getInst] getName]/[[$sink getMTerm] getName]"
       }
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew <= 0.3} continue
+      if {$slew <= 0.17} continue
       set best ""
       set best_distance 1e18
       foreach buffer $buffers {
@@ -325,30 +326,118 @@ proc attach_diodes {detached} {
   puts "ECO: [expr {[llength $detached] / 2}] diodes taken off for the repair and put back"
 }
 
+# SETUP REPAIR BY SIZING, ON THE EXTRACTION
+# The resizer keeps a net's extracted values while only the cells on it
+# change size, since the wire stays, but it takes the placement estimate for
+# a net whose pins it swaps, splits or moves. In E9 the repair swapped pins
+# on the worst path, read the estimate there and reported -0.052 ns for the
+# block, while the path, once routed, was as slow as before (-0.455 ns).
+# A probe on E9's database (record of the ECO rounds) read -0.455 ns, then
+# -0.173 ns after sizing alone, equal on estimates and on the extraction read
+# again. The setup repair therefore sizes only, on the extraction, and reads
+# the extraction again after each pass so that the next pass starts from it.
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
+  }
+  # Reading a SPEF changes the resizer's parasitics source, and the
+  # electrical repair then builds its trees from global routes, which stopped
+  # it with RSZ-0074 on a net whose driver the sizing had changed (first try
+  # of E10). The placement estimate stays the source for changed nets.
+  est::set_parasitics_src placement
+}
+proc size_on_extraction {} {
+  # The setup pass sees func only, so it would resize the hold cells that
+  # shift needs. In E2 it took the delay cell off scan_in[7] and the shift
+  # pass put one back, 0.3 ns past the func bound.
+  set hold_cells [get_cells -quiet hold*]
+  set_dont_touch $hold_cells
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set wns [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    # Buffer removal needs a wire tree for the nets around the buffer, which
+    # the extracted nets do not have: it stopped the repair with GRT-0703.
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    read_extraction
+    report_mode "ECO round $::env(ECO_ROUND), sizing pass $pass on the extraction"
+    if {[sta::worst_slack -max -corner slow] < $wns + 0.005 &&
+        [sta::total_negative_slack -max -corner slow] < 0.99 * $tns} {
+      break
+    }
+  }
+  unset_dont_touch $hold_cells
+}
+
+# BUFFERS AFTER WEAK DRIVERS
+# Sizing ends where a gate has no larger size: after it, on E9's database,
+# the worst path ran through a sg13g2_nand4_1 into 44 fF (0.82 ns of slew)
+# and a sg13g2_nand3_1 into 58 fF (0.80 ns), and F4's worst path through a
+# sg13g2_xnor2_1 into 151 fF (1.95 ns). Each such gate on a violating path,
+# with more than 0.45 ns of output slew at slow, gets a buffer beside its
+# output that drives the net's wire, so that the gate drives only the
+# buffer's input. The net keeps its name and loads; a short net joins the
+# gate to the buffer. Buffers and inverters are left to the sizing, clock
+# nets and macro pins to the tree and the floorplan.
+proc buffer_weak_drivers {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= 0.45} continue
+      set name [get_full_name $pin]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+        dict set drivers $name $slew
+      }
+    }
+  }
+  set ordered [lsort -real -decreasing -stride 2 -index 1 $drivers]
+  set added 0
+  foreach {name slew} $ordered {
+    if {$added >= $limit} break
+    set iterm [$block findITerm $name]
+    set net [$iterm getNet]
+    set master [$db findMaster [expr {$slew > 1.2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    incr added
+    set buffer [odb::dbInst_create $block $master "eco_drive_$added"]
+    set short_net [odb::dbNet_create $block "eco_drive_${added}_net"]
+    $iterm disconnect
+    $iterm connect $short_net
+    [$buffer findITerm A] connect $short_net
+    [$buffer findITerm X] connect $net
+    place_beside $buffer $iterm
+    puts [format "ECO: %s on %s (%.3f ns at slow) drives %s" [$master getName] $name $slew [$net getName]]
+  }
+  puts "ECO: $added buffers after weak drivers on violating paths"
+}
+
 # REPAIR
 $sram_master setType CORE
 global_route -start_incremental
+size_on_extraction
+buffer_weak_drivers 300
+report_mode "ECO round $::env(ECO_ROUND), buffered, func (estimates on the changed nets)"
 local_ties
 diodes_beside_gates
 rehang_clock_sinks
 set detached_diodes [detach_diodes]
-repair_design -slew_margin 5 -cap_margin 5
-# The setup pass sees func only, so it would resize the hold cells that shift
-# needs. In E2 it took the delay cell off scan_in[7] and the shift pass put
-# one back, 0.3 ns past the func bound.
-set hold_cells [get_cells -quiet hold*]
-set_dont_touch $hold_cells
-# Buffer removal needs a wire tree for the nets around the buffer, which the
-# extracted nets do not have: it stopped the repair with GRT-0703, and alone
-# it crashed in estimateSlewsAfterBufferRemoval.
-# The setup repair only sizes gates and swaps pins: it adds no buffer and no
-# clone, since a new net's estimate falls far short of its routed wire. E4's
-# buffer in the meter's select tree read as a gain and cost 615 endpoints
-# 0.19 ns once routed; in E8 the repair with buffers read TNS -59.9 ns on
-# estimates, against -9.6 ns before it. A resized gate keeps its wires.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-unset_dont_touch $hold_cells
+# The margins stand for the gap between the placement estimate of a new or
+# changed net and its routed wire: in E9 the repair with margins of 5% left
+# 24 pins over the slew limit at slow once routed, the scan enable of
+# connection bank 3's read registers at 2.716 ns against 2.507, and SRAM data
+# inputs at 0.686 ns against 0.595.
+repair_design -slew_margin 15 -cap_margin 15
 attach_diodes $detached_diodes
 report_mode "ECO round $::env(ECO_ROUND), repaired, func"
 # Hold as in the earlier stages: scan enable and BIST enable free, then the
@@ -443,7 +532,10 @@ puts "ECO round $::env(ECO_ROUND): $violations nets over the antenna ratio"
 if {$violations > 0} {
   set macro_blockages [block_metal4_over_macros]
   $sram_master setType CORE
-  repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion
+  # In E9 one net was still over the ratio after one iteration, and F4 read
+  # it at 207.86 against 200: two iterations, with a margin of 10% so that
+  # nets just under the ratio take a diode too.
+  repair_antennas sg13g2_antennanp -iterations 2 -diode_only -allow_congestion -ratio_margin 10
   $sram_master setType BLOCK
   unblock_metal4 $macro_blockages
   foreach point [$block getAccessPoints] {
