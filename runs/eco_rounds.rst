@@ -192,6 +192,10 @@ the nets it changed: the resizer's estimate replaced the SPEF values. This
 was read from the reports and not tested; if it holds, the ECO's repair
 needs parasitics from the routed wires for the nets it leaves alone.
 
+A probe after F4 tested it and found otherwise (``eco_extraction.rst``):
+only the nets that the repair changes take the estimate, and its pin swaps
+changed the nets on the worst path.
+
 The four Metal3 shorts stand where F3 had them, from R13's detailed route;
 the Metal4 shorts lie at SRAM supply pins on the pin edges as before.
 

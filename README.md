@@ -11,19 +11,18 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-![Final layout after fill, run E9's database](runs/routed.png)
+![Final layout after fill, run E10's database](runs/routed.png)
 
 The block is **not signed off**. The make flow runs from synthesis to
 detailed routing, antenna diodes, an ECO on the routed database, fill,
-GDS and the hand-off views. In its last run (R13's routed database, then
-A4 and E9; record in `runs/eco_rounds.rst`) the antenna stage and the ECO
-both kept their results and `make flow-final` wrote the final database.
-The full sign-off run F4 judged that database (`signoff run
-signoff/nunatak_fw.toml -D variant=e9`, a variant holding the same final
-database, DEF and netlist byte for byte; figures in `runs/signoff.csv`).
-F4 ends in SIGNOFF FAIL. The failures: antenna (one net at a ratio of
-207.86 against 200, with no pending row yet when the run started),
-routing, lvs, slack, clocks and electrical, each now a row in
+GDS and the hand-off views. In its last judged run (R13's routed
+database, A4's antenna diodes and E10's ECO; records in
+`runs/eco_rounds.rst` and `runs/eco_extraction.rst`) `make flow-final`
+wrote the final database. The full sign-off run F5 judged that database
+(`signoff run signoff/nunatak_fw.toml -D variant=e10`, a variant holding
+copies of E10's final database, DEF, netlist and GDS; figures in
+`runs/signoff.csv`). F5 ends in SIGNOFF OPEN: 24 checks pass, and routing,
+antenna, lvs, slack, clocks and electrical stay open, each a row in
 `signoff/pending` with its figure. drc, IR drop and the other checks pass.
 
 ## Targets and results
@@ -35,16 +34,16 @@ routing, lvs, slack, clocks and electrical, each now a row in
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -0.450 ns at slow in func, capture and bist (124 of 17,608 endpoints, TNS -6.84 ns), worst from `u_conn_track.compare_tuple[8]` to `u_conn_track.forward_hit[3]`; shift meets | `signoff`, run F4 |
-| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,035,839 um2) on the final database | `scripts/hold_buffers.py`, run E9's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.501 to 0.864 ns slow, 0.219 to 0.372 ns fast (F3: 0.510 to 0.875 and 0.225 to 0.379); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E9's database with the ECO's own extraction |
-| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.2 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F4; run I1 |
+| Core clock 117.5 MHz, every mode, both corners | setup -0.051 ns at slow in func, capture and bist (4 of 17,608 endpoints, TNS -0.106 ns), worst from `u_meter.g_bucket[1].burst_q[6]` to `u_verdict_out.entry[0][39]`; shift meets; hold +0.018 ns | `signoff`, run F5 |
+| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,037,574 um2) on the final database | `scripts/hold_buffers.py`, run E10's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.502 to 0.883 ns slow, 0.223 to 0.381 ns fast (E9: 0.501 to 0.864 and 0.219 to 0.372); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E10's database with the ECO's own extraction |
+| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F5; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E9's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E9's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F4 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E10's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E10's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F5 |
 
-Checks that pass in run F4: lock, design, size, structure, bench, coverage,
+Checks that pass in run F5: lock, design, size, structure, bench, coverage,
 mutants, equiv, rtl, crossings, gatesim, placement, grid, macros,
 parasitics, corners, sdc, constrained, exceptions, power, ir, drc, goals and
 faults.
@@ -66,7 +65,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (ties and diodes beside their pins, repair on extracted wires by sizing, reroute of the changed nets, kept only if it does not leave timing or slew worse), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
@@ -108,18 +107,16 @@ named in the commit.
 
 ## Open items
 
-- Setup misses by 0.450 ns in F4 (124 endpoints, TNS -6.84 ns). The worst
-  path is `u_conn_track.compare_tuple` to `u_conn_track.forward_hit`,
-  whose flop output, the buffer after it and an sg13g2_xnor2_1 each drive
-  0.15 to 0.26 pF: the compare registers sit far from the banks' read
-  data they meet.
-- The ECO's repair still reads far better on its estimates than on the
-  routed wires (E9: -0.052 against -0.455 ns), since the nets it changes
-  take the placement estimate. Its setup repair therefore only sizes gates
-  and swaps pins. The stage runs one round; a second round from the first
-  one's extraction was not tried. Its rule for keeping a round (TNS at
-  most twice as large where the worst slack gains 50 ps) was written
-  after E9 had been measured.
+- Setup misses by 0.051 ns in F5 (4 endpoints, TNS -0.106 ns). The worst
+  path runs from the meter's burst registers to `u_verdict_out.entry`
+  through an sg13g2_nand4_1 that drives 105 fF (1.61 ns); the route slowed
+  it after the ECO's buffering had passed it by.
+- The ECO's setup repair sizes on the extraction, which the resizer keeps
+  for a net whose cells only change size; nets whose pins change take the
+  placement estimate, so the buffers after weak drivers are judged only
+  once routed. The stage ran one round in E10. Its rule for keeping a
+  round (TNS at most twice as large where the worst slack gains 50 ps)
+  was written after E9 had been measured.
 - The floorplan shares ties in pin and bit order, and the placer leaves
   135 of 700 ties more than 500 um from their nearest pin (A2's database;
   already so after global placement). The ECO moves them beside their pins
@@ -127,14 +124,15 @@ named in the commit.
   early stages those wires. Likewise the diode repair puts a diode for an
   SRAM pin at the macro's corner, and the ECO moves it.
 - Each diode round puts the router's markers up: 60 to 82 in the antenna
-  stage's second round (A4), 17 to 33 in the ECO's round (E9), which left
-  one net over the ratio (F4's antenna failure).
-- Router markers: F4 has 16, all shorts (4 on Metal3 against the rails in
-  the logic field, 12 on Metal4 against SRAM supply pins at the pin
-  edges); lvs: 2 shorts, each joining a supply with two signal nets.
+  stage's second round (A4), 17 to 32 in the ECO's round (E10), which left
+  two nets over the ratio (F5: 229.28 and 220.00 against 200).
+- Router markers: F5 has 15, all shorts (5 on Metal3 against the rails in
+  the logic field, 10 on Metal4 against SRAM supply pins at the pin
+  edges), at the nets of F4; lvs: 2 shorts, each joining a supply with two
+  signal nets. The ECO reroutes only the nets it changes.
 - The SRAM clock lead misses DR-8 on every macro: 0.501 to 0.864 ns slow
-  and 0.219 to 0.372 ns fast on E9's database (F3: 0.510 to 0.875 ns
-  slow). The register tree arrives about 0.44 ns earlier once extracted
+  and 0.219 to 0.372 ns fast on E9's database, 0.502 to 0.883 ns and
+  0.223 to 0.381 ns on E10's (F3: 0.510 to 0.875 ns slow). The register tree arrives about 0.44 ns earlier once extracted
   than the clock tree stage's estimate, which sets the lead. Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
   guided from its tile buffer west to the core edge and back on Metal5,
   1,498 um for a 494 um span, because Metal3 in its channel is full and
@@ -142,16 +140,18 @@ named in the commit.
   and Metal5 (K1) cured that net but moved the detour to the east column
   and left overflow. Why the other banks' leads fell from F2 to F3 was not
   traced.
-- Clock-pin slew at typical is 193.45 ps on 2 pins (F4; F3: 417.95 ps on
-  6). The ECO moved the four registers that hung on upper tree nets to
-  leaf buffers. Register-tree nets such as `clknet_6_3_0_clk_regs` serve
+- Clock-pin slew at typical is 192.14 ps on 1 pin, on a leaf net (F5;
+  F4: 193.45 ps on 2, F3: 417.95 ps on 6). The ECO moves registers that
+  hang on upper tree nets to leaf buffers (8 in E10). Register-tree nets such as `clknet_6_3_0_clk_regs` serve
   capture registers in two channels of one column and are guided around
   the macro between them (2,189 um for a 641 um span). A tree branch for
   each channel, as the SRAMs have, was not tried.
-- Slew over the limit on 24 pins at slow (scan enable of connection bank
-  3's read registers, 2.716 ns against 2.507) and 2 at typical (SRAM
-  A_REN, 0.4771 ns against 0.476), and one output at 300.9 fF against
-  300 fF, F4. The fast corner is clean.
+- Slew over the limit on 16 pins at slow and 2 at typical in F5 (F4: 24
+  and 2, and one capacitance pin): scan-enable nets, which the ECO's
+  electrical repair passed by while scan enable was held by case analysis
+  (2.731 ns against 2.507), and SRAM data and read-enable inputs (0.687 ns
+  against 0.595 at slow, 0.4772 against 0.476 at typical). The fast
+  corner is clean.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
