@@ -24,10 +24,11 @@
 # 24), while E4's tenfold TNS for 25 ps stays refused. This rule was set
 # after E9 had been measured under the stricter 5% alone, which refused it.
 # The last kept database is the stage's result, the input itself if no round
-# is kept. A round takes about 35 minutes on 12 threads, and one round is
-# run: a second one has not been tried. With the sizing on the extraction
-# (E10) the round took A4 from -0.525 to -0.083 ns, TNS -9.6 to -0.4 ns.
-set rounds 1
+# is kept. A round takes about 35 minutes on 12 threads. With the sizing on
+# the extraction one round (E10) took A4 from -0.525 to -0.083 ns, TNS -9.6
+# to -0.4 ns, and its worst path was one that the route had slowed; a
+# second round starts from that round's extraction.
+set rounds 2
 
 proc run_session {script environment} {
   foreach {name value} $environment {

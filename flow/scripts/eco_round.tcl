@@ -167,7 +167,7 @@ proc local_ties {} {
     place_beside $tie [lindex [lindex $groups 0] 0 2]
     incr moved
     foreach group [lrange $groups 1 end] {
-      set name "eco_tie_[incr added]"
+      set name "eco_r$::env(ECO_ROUND)_tie_[incr added]"
       set new_tie [odb::dbInst_create $block $master $name]
       set new_net [odb::dbNet_create $block "${name}_net"]
       [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
@@ -373,10 +373,13 @@ proc size_on_extraction {} {
 # Sizing ends where a gate has no larger size: after it, on E9's database,
 # the worst path ran through a sg13g2_nand4_1 into 44 fF (0.82 ns of slew)
 # and a sg13g2_nand3_1 into 58 fF (0.80 ns), and F4's worst path through a
-# sg13g2_xnor2_1 into 151 fF (1.95 ns). Each such gate on a violating path,
-# with more than 0.45 ns of output slew at slow, gets a buffer beside its
-# output that drives the net's wire, so that the gate drives only the
-# buffer's input. The net keeps its name and loads; a short net joins the
+# sg13g2_xnor2_1 into 151 fF (1.95 ns). Each such gate with more than
+# 0.45 ns of output slew at slow, on a path with less than 0.1 ns of slack,
+# gets a buffer beside its output that drives the net's wire, so that the
+# gate drives only the buffer's input. The margin of 0.1 ns is what the
+# route took from a path in E10: its worst path once routed, through a
+# sg13g2_nand4_1 into 100 fF (1.88 ns of slew), got no buffer in the round
+# and read -0.083 ns. The net keeps its name and loads; a short net joins the
 # gate to the buffer. Buffers and inverters are left to the sizing, clock
 # nets and macro pins to the tree and the floorplan.
 proc buffer_weak_drivers {limit} {
@@ -384,7 +387,7 @@ proc buffer_weak_drivers {limit} {
   set db [ord::get_db]
   set drivers [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max 0.0] {
+      -endpoint_path_count 1 -slack_max 0.1] {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -410,16 +413,75 @@ proc buffer_weak_drivers {limit} {
     set net [$iterm getNet]
     set master [$db findMaster [expr {$slew > 1.2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
     incr added
-    set buffer [odb::dbInst_create $block $master "eco_drive_$added"]
-    set short_net [odb::dbNet_create $block "eco_drive_${added}_net"]
-    $iterm disconnect
-    $iterm connect $short_net
-    [$buffer findITerm A] connect $short_net
-    [$buffer findITerm X] connect $net
-    place_beside $buffer $iterm
+    buffer_after $iterm $master "eco_r$::env(ECO_ROUND)_drive_$added"
     puts [format "ECO: %s on %s (%.3f ns at slow) drives %s" [$master getName] $name $slew [$net getName]]
   }
-  puts "ECO: $added buffers after weak drivers on violating paths"
+  puts "ECO: $added buffers after weak drivers on paths with less than 0.1 ns of slack"
+}
+
+# A buffer beside a driver's output takes over the driver's net; the driver
+# drives the buffer alone through a new short net.
+proc buffer_after {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "no buffer $name could be made"
+  }
+  set short_net [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $short_net
+  [$buffer findITerm A] connect $short_net
+  [$buffer findITerm X] connect $net
+  place_beside $buffer $iterm
+}
+
+# SRAM INPUTS OVER THE SLEW LIMIT
+# The SRAMs' inputs allow 0.595 ns of slew at slow and 0.476 ns at typical.
+# The electrical repair left such pins over it: in E10's result A_DIN[62] of
+# connection bank 0 stood at 0.688 ns at slow behind a sg13g2_nor2_1 and
+# 31 fF, and both A_REN pins of that bank at 0.664 ns; a probe that ran the
+# repair again on that database reported them at the limit and left them as
+# they were. Every SRAM input other than the clock with more than 0.50 ns at
+# slow (F4's typical miss, 0.4771 ns, read 0.621 ns at slow, so the slow
+# limit binds) gets a stronger drive: a buffer is sized up one step, any
+# other gate gets a sg13g2_buf_4 beside its output. Tie cells are left to
+# the local ties.
+proc drive_sram_inputs {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= 0.50} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $slew
+    }
+  }
+  set sized 0
+  set added 0
+  dict for {name slew} $drivers {
+    set driver [$block findITerm $name]
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in {sg13g2_tiehi sg13g2_tielo}} continue
+    if {[dict exists $steps $master_name]} {
+      $inst swapMaster [$db findMaster [dict get $steps $master_name]]
+      incr sized
+    } elseif {$master_name ne "sg13g2_buf_16"} {
+      buffer_after $driver [$db findMaster sg13g2_buf_4] "eco_r$::env(ECO_ROUND)_sram_[incr added]"
+    }
+    puts [format "ECO: SRAM input behind %s (%s, %.3f ns at slow)" $name $master_name $slew]
+  }
+  puts "ECO: $sized SRAM input drivers sized up, $added buffered"
 }
 
 # REPAIR
@@ -437,13 +499,20 @@ set detached_diodes [detach_diodes]
 # 24 pins over the slew limit at slow once routed, the scan enable of
 # connection bank 3's read registers at 2.716 ns against 2.507, and SRAM data
 # inputs at 0.686 ns against 0.595.
-repair_design -slew_margin 15 -cap_margin 15
-attach_diodes $detached_diodes
-report_mode "ECO round $::env(ECO_ROUND), repaired, func"
-# Hold as in the earlier stages: scan enable and BIST enable free, then the
-# shift constraints with the exceptions that shift does not set taken off.
+#
+# Scan enable and BIST enable are free for the repair, as for hold: held by
+# case analysis, their nets are constant and the repair passes them by. In
+# E10 the scan enable net36133 (sg13g2_buf_1, 0.42 pF, 540 um) left four
+# scan-enable pins at 2.75 ns against 2.507; a probe on E10's database
+# repaired it to 0.53 ns with the enables free, and not with them held.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
+repair_design -slew_margin 15 -cap_margin 15
+drive_sram_inputs
+attach_diodes $detached_diodes
+report_mode "ECO round $::env(ECO_ROUND), repaired, scan and BIST enables free"
+# Hold as in the earlier stages: scan enable and BIST enable free, then the
+# shift constraints with the exceptions that shift does not set taken off.
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
 foreach {launch capture} {clk reg_clk reg_clk clk} {
   unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
@@ -526,10 +595,13 @@ global_connect
 
 # ANTENNAS
 # A rerouted net can break the ratio again. Those nets get diodes as in the
-# antenna stage, and the router runs once more.
-set violations [check_antennas]
-puts "ECO round $::env(ECO_ROUND): $violations nets over the antenna ratio"
-if {$violations > 0} {
+# antenna stage, and the router runs once more. The diodes' own reroute can
+# leave a net over the ratio (E9: 15 nets, then 1; E10: 23, then 2), so a
+# second diode pass follows while any net is over it.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set violations [check_antennas]
+  puts "ECO round $::env(ECO_ROUND), diode pass $pass: $violations nets over the antenna ratio"
+  if {$violations == 0} break
   set macro_blockages [block_metal4_over_macros]
   $sram_master setType CORE
   # In E9 one net was still over the ratio after one iteration, and F4 read
@@ -547,7 +619,7 @@ if {$violations > 0} {
     error "detailed route after the diodes stopped: $message"
   }
   global_connect
-  puts "ECO round $::env(ECO_ROUND) after the diodes: [regexp -all -line {^violation type:} [exec cat $drc_report]] markers, [check_antennas] nets over the antenna ratio"
+  puts "ECO round $::env(ECO_ROUND) after diode pass $pass: [regexp -all -line {^violation type:} [exec cat $drc_report]] markers, [check_antennas] nets over the antenna ratio"
 }
 check_placement -verbose
 lassign [placed_area] cell_count cell_area macro_area
