@@ -1,4 +1,4 @@
-E10 to F5: the ECO's setup repair on the extraction
+E10 to F6: the ECO's setup repair on the extraction
 ===================================================
 
 Starting point: A4's antenna database (record in ``eco_rounds.rst``) and
@@ -155,3 +155,119 @@ What F5 leaves, read from its reports and from probes on E10's database:
 - The antenna nets were left by the diode round after one iteration.
 - The clock pin ``g_rule[3].u_bank.access_read_data[37]`` hangs on a leaf
   net, which the rehanging of clock sinks does not touch.
+
+E11: two rounds, enables free in the electrical repair
+------------------------------------------------------
+
+Changes to the round after E10 and F5:
+
+- the electrical repair runs with scan enable and BIST enable free, as the
+  hold repair already did;
+- gates without a larger size get a buffer on paths with less than 0.1 ns
+  of slack, not only on violating paths, since the route took about that
+  much from E10's worst path;
+- SRAM inputs with more than 0.50 ns at slow get a stronger driver (a
+  buffer one size up, or a sg13g2_buf_4 after any other gate);
+- a second diode pass follows while a net is over the antenna ratio;
+- new cells carry the round's number in their names;
+- the stage runs two rounds, the second from the first one's extraction.
+
+``make flow-final`` (10 threads, while F5 ran beside it). The stage's log::
+
+    ECO input: setup -0.525 ns, TNS -9.6 ns, 73 slew and 4 capacitance misses
+    ECO round 1, sizing pass 1 on the extraction: setup -0.117 ns (TNS -0.865), hold 0.070 ns at slow, -0.002 ns at fast
+    ECO: 12 buffers after weak drivers on paths with less than 0.1 ns of slack
+    ECO: 8 clock pins moved to leaf buffers
+    ECO: 0 SRAM input drivers sized up, 0 buffered
+    [INFO RSZ-0034] Found 67 slew violations.
+    [INFO RSZ-0036] Found 76 capacitance violations.
+    [INFO RSZ-0038] Inserted 85 buffers in 134 nets.
+    ECO round 1: 1902 new, resized or moved cells, 814 nets rerouted
+    ECO round 1 detailed route: 17 markers
+    ECO round 1 after diode pass 1: 32 markers, 1 nets over the antenna ratio
+    ECO round 1 after diode pass 2: 47 markers, 0 nets over the antenna ratio
+    ECO round 1: setup -0.097 ns, TNS -0.5 ns, 6 slew and 0 capacitance misses
+    ECO round 1 is kept
+    ECO round 2, sizing pass 1 on the extraction: setup -0.075 ns (TNS -0.262), hold 0.137 ns at slow, 0.022 ns at fast
+    ECO: sg13g2_buf_8 on _60782_/Y (1.895 ns at slow) drives _24196_
+    ECO: 6 buffers after weak drivers on paths with less than 0.1 ns of slack
+    ECO round 2, buffered, func (estimates on the changed nets): setup -0.046 ns (TNS -0.129), hold 0.137 ns at slow, 0.022 ns at fast
+    [INFO RSZ-0038] Inserted 3 buffers in 38 nets.
+    ECO round 2: 66 new, resized or moved cells, 12 nets rerouted
+    ECO round 2 detailed route: 15 markers
+    ECO round 2 after diode pass 1: 30 markers, 0 nets over the antenna ratio
+    ECO round 2: 54561 cells, 1038289 um2 of standard cells
+    ECO round 2: setup -0.041 ns, TNS -0.1 ns, 6 slew and 0 capacitance misses
+    ECO round 2 is kept
+
+Round 1 ran as E10's up to the buffers (the same sizing figure at 10
+threads as at 12), with 12 buffers in place of 4 for the wider margin.
+The slew misses fell from 16 to 6 with the enables free. Round 2 buffered
+E10's and E11's worst gate, ``_60782_``, and took the block to -0.041 ns.
+
+The SRAM-input step found nothing in either round, although E10's
+database with its extraction has 36 SRAM inputs over 0.50 ns at slow (a
+probe on that database while E11 ran, 2 threads; the worst are the A_BIST_EN pins of
+rule bank 3 at 0.93 ns). The step runs after the diodes are taken off,
+and most SRAM data nets carry diodes: a net that loses its diode loses
+its extraction and takes the placement estimate, which reads them under
+0.50 ns. The same holds for the electrical repair on those nets. This
+was read from the logs and the probe and not yet tested by a run with
+the step moved ahead of the diodes.
+
+F6: full sign-off on E11's database
+-----------------------------------
+
+``signoff run signoff/nunatak_fw.toml -D variant=e11 -j 6 --record``
+(variant ``e11`` holds copies of the final database, DEF, netlist and GDS
+that ``make flow-final`` wrote in E11; the run took 91 minutes, drc 79 of
+them)::
+
+    SIGNOFF FAIL nunatak_fw (not signed off): 24 passed; failed: antenna; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+==========  =====================================================  =====================================
+Check       F6                                                     F5
+==========  =====================================================  =====================================
+slack       setup -0.009 ns, 2 endpoints, TNS -0.012 ns;           -0.051 ns, 4 endpoints, TNS -0.106;
+            hold +0.017 ns                                         hold +0.018 ns
+routing     15 markers, all shorts (5 Metal3, 10 Metal4); 9        15 markers (5 Metal3, 10 Metal4); 9
+            shorts extracted                                       shorts
+lvs         2 shorts, VDD with two signals and VSS with two        2 shorts
+antenna     no net over the ratio; the check fails only on its     2 nets, 229.28 and 220.00
+            stale pending row
+clocks      193.46 ps at typical on 1 pin                          192.14 ps on 1 pin
+electrical  6 slew pins at slow, all SRAM inputs (worst A_DIN      16 at slow, 2 at typical
+            0.688 ns against 0.595), 2 at typical (A_REN, 0.4769
+            against 0.476); no capacitance pin, fast clean
+IR drop     0.29% VDD, 0.32% VSS at 81.2 mW (pass)                 0.29% and 0.32% at 81.3 mW
+drc         pass                                                   pass
+==========  =====================================================  =====================================
+
+The worst path runs from ``u_meter.g_bucket[30].level_q[11]`` to
+``u_verdict_out.entry[0][39]``, the endpoint of F5's worst path, at
+-0.009 ns. The antenna check failed because no net breaks the ratio while
+``signoff/pending`` still held a row for it; the row is removed. The new
+Metal3 short is on the tie net ``net2313`` (a sg13g2_tiehi output against
+VDD). Excerpts are in ``signoff_f6_excerpts.txt``.
+
+Own checks on E11's database:
+
+- ``scripts/hold_buffers.py``: 315 hold cells (300 from the earlier stages,
+  15 from the ECO's first round), 5,144 um2 of 1,038,289 um2, 0.50% (limit
+  10%), pass.
+- ``scripts/sram_clock_offset.py --spef`` (the ECO's own extraction of
+  round 2): slow lead 0.503 to 0.879 ns, fast 0.223 to 0.380 ns, FAIL on
+  both corners.
+- ``scripts/scan_shift.sh --database``: ``8 passed, 0 failed``.
+- ``scripts/xcheck.sh --netlist``: ``12900 samples, 171 keys accepted, 167
+  verdicts, 0 unknown, 0 errors``, PASS.
+- ``make views`` (3 jobs of 2 threads) and ``make check-views`` in the
+  base variant after E11: 5 of 5 items pass, clock to ``verdict_valid``
+  1.7077 ns fast against 3.9675 ns slow, and the check failed on its
+  planted view as it must.
+
+Left open after F6: the two setup endpoints; the SRAM inputs, which the
+ECO's SRAM-input step does not see (see E11); the clock pin on a leaf net;
+the router's shorts at the same nets since R13 (the ECO reroutes only the
+nets it changes); and the SRAM clock lead (DR-8), which needs the clock
+tree stage.

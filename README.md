@@ -11,19 +11,20 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-![Final layout after fill, run E10's database](runs/routed.png)
+![Final layout after fill, run E11's database](runs/routed.png)
 
 The block is **not signed off**. The make flow runs from synthesis to
 detailed routing, antenna diodes, an ECO on the routed database, fill,
-GDS and the hand-off views. In its last judged run (R13's routed
-database, A4's antenna diodes and E10's ECO; records in
+GDS and the hand-off views. In its last run (R13's routed database,
+A4's antenna diodes and E11's two ECO rounds; records in
 `runs/eco_rounds.rst` and `runs/eco_extraction.rst`) `make flow-final`
-wrote the final database. The full sign-off run F5 judged that database
-(`signoff run signoff/nunatak_fw.toml -D variant=e10`, a variant holding
-copies of E10's final database, DEF, netlist and GDS; figures in
-`runs/signoff.csv`). F5 ends in SIGNOFF OPEN: 24 checks pass, and routing,
-antenna, lvs, slack, clocks and electrical stay open, each a row in
-`signoff/pending` with its figure. drc, IR drop and the other checks pass.
+wrote the final database. The full sign-off run F6 judged that database
+(`signoff run signoff/nunatak_fw.toml -D variant=e11`, a variant holding
+copies of E11's final database, DEF, netlist and GDS; figures in
+`runs/signoff.csv`). F6 ends in SIGNOFF FAIL: 24 checks pass. The
+antenna check found no net over the ratio and failed only on its stale
+pending row, which is now removed. Routing, lvs, slack, clocks and
+electrical stay open, each a row in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,16 +35,16 @@ antenna, lvs, slack, clocks and electrical stay open, each a row in
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -0.051 ns at slow in func, capture and bist (4 of 17,608 endpoints, TNS -0.106 ns), worst from `u_meter.g_bucket[1].burst_q[6]` to `u_verdict_out.entry[0][39]`; shift meets; hold +0.018 ns | `signoff`, run F5 |
-| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,037,574 um2) on the final database | `scripts/hold_buffers.py`, run E10's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.502 to 0.883 ns slow, 0.223 to 0.381 ns fast (E9: 0.501 to 0.864 and 0.219 to 0.372); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E10's database with the ECO's own extraction |
-| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F5; run I1 |
+| Core clock 117.5 MHz, every mode, both corners | setup -0.009 ns at slow in func, capture and bist (2 of 17,608 endpoints, TNS -0.012 ns), worst from `u_meter.g_bucket[30].level_q[11]` to `u_verdict_out.entry[0][39]`; shift meets; hold +0.017 ns | `signoff`, run F6 |
+| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,038,289 um2) on the final database | `scripts/hold_buffers.py`, run E11's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.503 to 0.879 ns slow, 0.223 to 0.380 ns fast (E9: 0.501 to 0.864 and 0.219 to 0.372); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E11's database with the ECO's own extraction |
+| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.2 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F6; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E10's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E10's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F5 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E11's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E11's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F6 |
 
-Checks that pass in run F5: lock, design, size, structure, bench, coverage,
+Checks that pass in run F6: lock, design, size, structure, bench, coverage,
 mutants, equiv, rtl, crossings, gatesim, placement, grid, macros,
 parasitics, corners, sdc, constrained, exceptions, power, ir, drc, goals and
 faults.
@@ -107,14 +108,14 @@ named in the commit.
 
 ## Open items
 
-- Setup misses by 0.051 ns in F5 (4 endpoints, TNS -0.106 ns). The worst
-  path runs from the meter's burst registers to `u_verdict_out.entry`
-  through an sg13g2_nand4_1 that drives 105 fF (1.61 ns); the route slowed
-  it after the ECO's buffering had passed it by.
+- Setup misses by 0.009 ns in F6 (2 endpoints, TNS -0.012 ns), from the
+  meter's level registers to `u_verdict_out.entry[0][39]`, through a
+  sg13g2_sdfrbpq_1 output into 111 fF and a sg13g2_nand4_1 into 60 fF
+  (F5: -0.051 ns, 4 endpoints).
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
   placement estimate, so the buffers after weak drivers are judged only
-  once routed. The stage ran one round in E10. Its rule for keeping a
+  once routed. The stage runs two rounds (E11). Its rule for keeping a
   round (TNS at most twice as large where the worst slack gains 50 ps)
   was written after E9 had been measured.
 - The floorplan shares ties in pin and bit order, and the placer leaves
@@ -124,15 +125,15 @@ named in the commit.
   early stages those wires. Likewise the diode repair puts a diode for an
   SRAM pin at the macro's corner, and the ECO moves it.
 - Each diode round puts the router's markers up: 60 to 82 in the antenna
-  stage's second round (A4), 17 to 32 in the ECO's round (E10), which left
-  two nets over the ratio (F5: 229.28 and 220.00 against 200).
-- Router markers: F5 has 15, all shorts (5 on Metal3 against the rails in
-  the logic field, 10 on Metal4 against SRAM supply pins at the pin
-  edges), at the nets of F4; lvs: 2 shorts, each joining a supply with two
+  stage's second round (A4), 17 to 47 in the ECO's first round and 15
+  to 30 in its second (E11). F6 finds no net over the ratio.
+- Router markers: F6 has 15, all shorts (5 on Metal3 against the rails in
+  the logic field, one of them on a tie net, 10 on Metal4 against SRAM
+  supply pins at the pin edges), the others at the nets of F4; lvs: 2 shorts, each joining a supply with two
   signal nets. The ECO reroutes only the nets it changes.
 - The SRAM clock lead misses DR-8 on every macro: 0.501 to 0.864 ns slow
-  and 0.219 to 0.372 ns fast on E9's database, 0.502 to 0.883 ns and
-  0.223 to 0.381 ns on E10's (F3: 0.510 to 0.875 ns slow). The register tree arrives about 0.44 ns earlier once extracted
+  and 0.219 to 0.372 ns fast on E9's database, 0.503 to 0.879 ns and
+  0.223 to 0.380 ns on E11's (F3: 0.510 to 0.875 ns slow). The register tree arrives about 0.44 ns earlier once extracted
   than the clock tree stage's estimate, which sets the lead. Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
   guided from its tile buffer west to the core edge and back on Metal5,
   1,498 um for a 494 um span, because Metal3 in its channel is full and
@@ -140,18 +141,20 @@ named in the commit.
   and Metal5 (K1) cured that net but moved the detour to the east column
   and left overflow. Why the other banks' leads fell from F2 to F3 was not
   traced.
-- Clock-pin slew at typical is 192.14 ps on 1 pin, on a leaf net (F5;
+- Clock-pin slew at typical is 193.46 ps on 1 pin, on a leaf net (F6;
   F4: 193.45 ps on 2, F3: 417.95 ps on 6). The ECO moves registers that
   hang on upper tree nets to leaf buffers (8 in E10). Register-tree nets such as `clknet_6_3_0_clk_regs` serve
   capture registers in two channels of one column and are guided around
   the macro between them (2,189 um for a 641 um span). A tree branch for
   each channel, as the SRAMs have, was not tried.
-- Slew over the limit on 16 pins at slow and 2 at typical in F5 (F4: 24
-  and 2, and one capacitance pin): scan-enable nets, which the ECO's
-  electrical repair passed by while scan enable was held by case analysis
-  (2.731 ns against 2.507), and SRAM data and read-enable inputs (0.687 ns
-  against 0.595 at slow, 0.4772 against 0.476 at typical). The fast
-  corner is clean.
+- Slew over the limit on 6 SRAM inputs at slow and 2 at typical in F6
+  (F5: 16 and 2; the scan-enable nets are repaired since the ECO's
+  electrical repair runs with the enables free): data and read-enable
+  pins of connection banks 0 and 1, 0.688 ns against 0.595 at slow and
+  0.4769 against 0.476 at typical. The ECO's SRAM-input step runs after
+  the diodes are taken off their nets, and those nets then take the
+  placement estimate, under which the step finds none (E11); moving the
+  step ahead of the diodes was not yet run. The fast corner is clean.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
