@@ -215,6 +215,11 @@ its extraction and takes the placement estimate, which reads them under
 was read from the logs and the probe and not yet tested by a run with
 the step moved ahead of the diodes.
 
+Correction (record of the closing ECO, ``eco_close.rst``): that
+diagnosis was wrong. The step tells an SRAM by ``isBlock``, which is false
+during the repair, where the SRAMs' master is typed as a core cell, so the
+step saw no SRAM at all.
+
 F6: full sign-off on E11's database
 -----------------------------------
 

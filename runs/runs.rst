@@ -615,6 +615,42 @@ standard-cell area, recorded from P6 on.
      - 
      - 15 (router)
      - 1,038,289
+   * - E12
+     - eco-close-12
+     - closing ECO round on E11's database, router stopped after 12 iterations; stage stopped after the round (script edited during the run), round measured by hand
+     - 0.045 (extracted)
+     - 0
+     - 0.020
+     - 
+     - 21 (router), no antenna net
+     - 1,038,916
+   * - E13
+     - eco-close-64
+     - closing ECO round on E11's database, router up to 64 iterations; kept, final database
+     - 0.044 (extracted)
+     - 0
+     - 0.020
+     - 
+     - 0 (router), no antenna net
+     - 1,038,927
+   * - F7
+     - signoff-e13-stopped
+     - full sign-off of E13's final database, stopped after lvs: only stale pending rows failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,038,927
+   * - F8
+     - signoff-e13
+     - full sign-off of E13's final database, no pending row: SIGNOFF PASS, 30 checks
+     - 0.085
+     - 0
+     - 0.017
+     - 
+     - 0 (router)
+     - 1,038,927
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -622,5 +658,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

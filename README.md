@@ -11,20 +11,23 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-![Final layout after fill, run E11's database](runs/routed.png)
+![Final layout after fill, run E13's database](runs/routed.png)
 
-The block is **not signed off**. The make flow runs from synthesis to
-detailed routing, antenna diodes, an ECO on the routed database, fill,
-GDS and the hand-off views. In its last run (R13's routed database,
-A4's antenna diodes and E11's two ECO rounds; records in
-`runs/eco_rounds.rst` and `runs/eco_extraction.rst`) `make flow-final`
-wrote the final database. The full sign-off run F6 judged that database
-(`signoff run signoff/nunatak_fw.toml -D variant=e11`, a variant holding
-copies of E11's final database, DEF, netlist and GDS; figures in
-`runs/signoff.csv`). F6 ends in SIGNOFF FAIL: 24 checks pass. The
-antenna check found no net over the ratio and failed only on its stale
-pending row, which is now removed. Routing, lvs, slack, clocks and
-electrical stay open, each a row in `signoff/pending` with its figure.
+The sign-off command passes the block: run F8 ends in **SIGNOFF PASS**
+with 30 checks passing and no pending row (`signoff run
+signoff/nunatak_fw.toml -D variant=e13`, a variant holding copies of the
+final database, DEF, netlist and GDS that `make flow-final` wrote after
+E13; figures in `runs/signoff.csv`, record in `runs/eco_close.rst`). The
+specification's SRAM clock lead (DR-8), which sign-off does not judge,
+is still missed on every SRAM by the project's own check (table below),
+so the clock tree stage's target is open.
+
+The make flow runs from synthesis to detailed routing, antenna diodes,
+an ECO on the routed database, a closing ECO on its result, fill, GDS and
+the hand-off views. The final database of F8 comes from R13's routed
+database, A4's antenna diodes, E11's two ECO rounds and E13's closing
+round (records in `runs/eco_rounds.rst`, `runs/eco_extraction.rst` and
+`runs/eco_close.rst`).
 
 ## Targets and results
 
@@ -35,19 +38,20 @@ electrical stay open, each a row in `signoff/pending` with its figure.
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | setup -0.009 ns at slow in func, capture and bist (2 of 17,608 endpoints, TNS -0.012 ns), worst from `u_meter.g_bucket[30].level_q[11]` to `u_verdict_out.entry[0][39]`; shift meets; hold +0.017 ns | `signoff`, run F6 |
-| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,038,289 um2) on the final database | `scripts/hold_buffers.py`, run E11's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.503 to 0.879 ns slow, 0.223 to 0.380 ns fast (E9: 0.501 to 0.864 and 0.219 to 0.372); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E11's database with the ECO's own extraction |
-| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.2 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F6; run I1 |
+| Core clock 117.5 MHz, every mode, both corners | met: setup +0.085 ns at slow in func, capture and bist, worst from `u_rule_merge.meter_select[41]` to `u_meter.g_bucket[38].level_q[2]`; shift meets; hold +0.017 ns at fast | `signoff`, run F8 |
+| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,038,927 um2) on the final database | `scripts/hold_buffers.py`, run E13's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.474 to 0.851 ns slow, 0.208 to 0.365 ns fast (E11: 0.503 to 0.879 and 0.223 to 0.380); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E13's database with the closing ECO's own extraction |
+| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F8; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E11's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E11's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F6 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E13's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E13's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F8 |
 
-Checks that pass in run F6: lock, design, size, structure, bench, coverage,
-mutants, equiv, rtl, crossings, gatesim, placement, grid, macros,
-parasitics, corners, sdc, constrained, exceptions, power, ir, drc, goals and
-faults.
+Checks that pass in run F8: all 30 that apply (lock, design, size,
+structure, placement, antenna, grid, coverage, equiv, bench, macros,
+crossings, parasitics, electrical, slack, corners, routing, power,
+exceptions, constrained, clocks, sdc, gatesim, ir, rtl, lvs, mutants, drc,
+goals and faults); frozen, rebuilt, levels and record do not apply.
 
 ## Building and testing
 
@@ -66,7 +70,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
@@ -108,16 +112,23 @@ named in the commit.
 
 ## Open items
 
-- Setup misses by 0.009 ns in F6 (2 endpoints, TNS -0.012 ns), from the
-  meter's level registers to `u_verdict_out.entry[0][39]`, through a
-  sg13g2_sdfrbpq_1 output into 111 fF and a sg13g2_nand4_1 into 60 fF
-  (F5: -0.051 ns, 4 endpoints).
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
   placement estimate, so the buffers after weak drivers are judged only
-  once routed. The stage runs two rounds (E11). Its rule for keeping a
-  round (TNS at most twice as large where the worst slack gains 50 ps)
-  was written after E9 had been measured.
+  once routed. The ECO runs two rounds (E11) and the closing ECO one more
+  (E13). Their rule for keeping a round (TNS at most twice as large where
+  the worst slack gains 50 ps) was written after E9 had been measured.
+- During the ECO's repair the SRAMs' master is typed as a core cell, so
+  every test there that tells an SRAM by `isBlock` does not hold: the ECO
+  round's SRAM-input step found no SRAM (E10, E11), and its clock-sink
+  move and local ties use the same test (E11's log shows no SRAM clock
+  pin moved; the ties' grouping of SRAM pins was not checked). The
+  closing ECO tells an SRAM by its master's name.
+- `flow/scripts/eco_close.tcl` repeats the ECO round's hold repair,
+  legalization, reroute and diode passes, and takes its other procedures
+  from the round's script by evaluating only their definitions. Changing
+  the round's script reruns the ECO stage (about 100 minutes), so sharing
+  those steps waits for its next change.
 - The floorplan shares ties in pin and bit order, and the placer leaves
   135 of 700 ties more than 500 um from their nearest pin (A2's database;
   already so after global placement). The ECO moves them beside their pins
@@ -126,35 +137,40 @@ named in the commit.
   SRAM pin at the macro's corner, and the ECO moves it.
 - Each diode round puts the router's markers up: 60 to 82 in the antenna
   stage's second round (A4), 17 to 47 in the ECO's first round and 15
-  to 30 in its second (E11). F6 finds no net over the ratio.
-- Router markers: F6 has 15, all shorts (5 on Metal3 against the rails in
-  the logic field, one of them on a tie net, 10 on Metal4 against SRAM
-  supply pins at the pin edges), the others at the nets of F4; lvs: 2 shorts, each joining a supply with two
-  signal nets. The ECO reroutes only the nets it changes.
-- The SRAM clock lead misses DR-8 on every macro: 0.501 to 0.864 ns slow
+  to 30 in its second (E11), 7 to 14 to 21 in E12's closing round. With
+  the router's full schedule (E13) each diode pass's route still ended
+  with none.
+- Every stage before the closing ECO stops the router after twelve
+  iterations. The shorts that stood from R13 to F6 (Metal3 across the
+  supply via stacks under the TopMetal1 straps, Metal4 over the SRAMs'
+  supply vias) cleared only when their nets were routed anew with the
+  full schedule (E13: 54 iterations).
+- The SRAM clock lead misses DR-8 on every macro (sign-off does not judge
+  it; `scripts/sram_clock_offset.py` does): 0.501 to 0.864 ns slow
   and 0.219 to 0.372 ns fast on E9's database, 0.503 to 0.879 ns and
-  0.223 to 0.380 ns on E11's (F3: 0.510 to 0.875 ns slow). The register tree arrives about 0.44 ns earlier once extracted
-  than the clock tree stage's estimate, which sets the lead. Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
+  0.223 to 0.380 ns on E11's, 0.474 to 0.851 ns and 0.208 to 0.365 ns on
+  E13's (F3: 0.510 to 0.875 ns slow). E13's 0.03 ns loss came with the
+  SRAM clock trunk `sram_clock_trunk_1_clk`, which the closing ECO's router
+  rerouted in part beside a marker net (0.352 to 0.374 pF). A uniform delay
+  at the register tree's root would not fit the leads into the 0.2 ns
+  window, since they spread over 0.38 ns; the SRAM branches would need
+  delays of their own as well. Neither was tried. The register tree
+  arrives about 0.44 ns earlier once extracted than the clock tree stage's
+  estimate, which sets the lead. Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
   guided from its tile buffer west to the core edge and back on Metal5,
   1,498 um for a 494 um span, because Metal3 in its channel is full and
   Metal4 is blocked over the macros. A probe with the clock nets on Metal4
   and Metal5 (K1) cured that net but moved the detour to the east column
   and left overflow. Why the other banks' leads fell from F2 to F3 was not
   traced.
-- Clock-pin slew at typical is 193.46 ps on 1 pin, on a leaf net (F6;
-  F4: 193.45 ps on 2, F3: 417.95 ps on 6). The ECO moves registers that
-  hang on upper tree nets to leaf buffers (8 in E10). Register-tree nets such as `clknet_6_3_0_clk_regs` serve
-  capture registers in two channels of one column and are guided around
-  the macro between them (2,189 um for a 641 um span). A tree branch for
-  each channel, as the SRAMs have, was not tried.
-- Slew over the limit on 6 SRAM inputs at slow and 2 at typical in F6
-  (F5: 16 and 2; the scan-enable nets are repaired since the ECO's
-  electrical repair runs with the enables free): data and read-enable
-  pins of connection banks 0 and 1, 0.688 ns against 0.595 at slow and
-  0.4769 against 0.476 at typical. The ECO's SRAM-input step runs after
-  the diodes are taken off their nets, and those nets then take the
-  placement estimate, under which the step finds none (E11); moving the
-  step ahead of the diodes was not yet run. The fast corner is clean.
+- Register-tree nets such as `clknet_6_3_0_clk_regs` serve capture
+  registers in two channels of one column and are guided around the
+  macro between them (2,189 um for a 641 um span). The ECOs move
+  registers with high clock-pin slew to leaf buffers (8 in E10, 2 in
+  E13); a tree branch for each channel, as the SRAMs have, was not tried.
+- The SRAM inputs over 0.50 ns at slow get a buffer beside their pins in
+  the closing ECO (31 in E13), and the long wire then ends at that
+  buffer's input; the long wires themselves stay.
 - A channel carries fewer horizontal tracks than its bank sends out when
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
