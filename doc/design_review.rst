@@ -116,7 +116,10 @@ software workaround.
        measured at every SRAM clock pin against its launching registers.
      - SRAM clock offset script on the routed database. Sign-off hold
        slack at both corners. Hold-buffer area script.
-     - fixed in the specification; open until the clock tree stage
+     - fixed: on L2's routed database the offset script reads 1.092 to
+       1.162 ns at slow and 0.473 to 0.503 ns at fast, F9's hold slack is
+       +0.017 ns at fast in every mode, and hold buffers are 0.51% of the
+       cell area (runs L2 and F9)
    * - R2-1
      - The verdict for a connection hit was undefined. A reply of a
        tracked flow that matches no rule took the default action, so with
@@ -210,11 +213,12 @@ software workaround.
        of 0.17 ns at the fast corner would turn a 0.45 ns mean lead into a
        hold miss.
      - medium
-     - Open. The offset script reports the earliest and latest launching
+     - The offset script reports the earliest and latest launching
        register beside the mean. On C6 the earliest leads by 0.975 ns slow
-       and 0.402 ns fast. Sign-off hold at both corners is the judge.
+       and 0.402 ns fast, on L2 by 0.798 ns and 0.353 ns. Sign-off hold at
+       both corners is the judge: F9 meets it, +0.017 ns at fast.
      - Sign-off ``slack`` in every mode at the fast corner
-     - open
+     - closed by F9's hold slack
    * - R3-4
      - Rows in the corridors beside the macros have no TopMetal1 strap
        above them, and cells land there once the blockages turn soft.

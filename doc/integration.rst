@@ -112,6 +112,13 @@ Every crossing between the domains is inside the block and is
 synchronized there, so the chip needs no timing relation between the
 clocks in functional operation.
 
+The block's registers on clk are clocked about 3.6 ns after the ``clk``
+pin at the slow corner (mean of the port registers, sign-off run F9),
+since a delay chain at the register tree's root keeps the SRAM clocks 1.0
+to 1.2 ns ahead of them. The port budgets above count from that mean
+arrival, and the timing views carry it: clock to ``verdict_valid`` is
+4.53 ns at slow and 1.95 ns at fast.
+
 Resets
 ------
 

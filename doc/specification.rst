@@ -641,9 +641,15 @@ slack is
 
 The SRAM clock pins are therefore clocked 1.0 to 1.2 ns ahead of the
 registers that launch into them at the slow corner, and at least 0.45 ns
-ahead at the fast corner. Each tile's clock gate sits early in the tree to
-give this offset. Our SRAM clock offset script measures it at every SRAM
-clock pin against its launching registers.
+ahead at the fast corner. The SRAM clock pins hang on a branch of their
+own from the clock pin, one buffer for each SRAM at the end, while the
+register trees of clk and reg_clk start behind a delay chain at their
+root; the same chain on both keeps them matched for shift mode. The clock
+tree stage sets the offset on placement estimates. Once routed, the lead
+stage sets it again on the extraction: the chain at the register roots,
+and a trim chain ahead of each SRAM's own clock buffer with that buffer's
+size. Our SRAM clock offset script measures it at every SRAM clock pin
+against its launching registers.
 
 The offset costs the SRAM input paths. Their budget is 8.51 - 1.2 - 0.256
 ns, less a setup of up to 0.62 ns (A_MEN and A_WEN) and a clock-to-output

@@ -651,6 +651,33 @@ standard-cell area, recorded from P6 on.
      - 
      - 0 (router)
      - 1,038,927
+   * - L1
+     - lead-first
+     - SRAM clock lead stage on E13's database, first run: lead met (1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast), stopped in the closing stage's repair session
+     - -0.324 (extracted, before repair)
+     - -0.44
+     - 0.013
+     - 
+     - 0 (router), no antenna net
+     - 1,039,210
+   * - L2
+     - lead
+     - SRAM clock lead stage with its own repair session; kept, final database
+     - 0.044 (extracted)
+     - 0
+     - 0.014
+     - 
+     - 0 (router), no antenna net
+     - 1,039,395
+   * - F9
+     - signoff-l2
+     - full sign-off of L2's final database, no pending row: SIGNOFF PASS, 30 checks; SRAM clock lead met by the own check
+     - 0.055
+     - 0
+     - 0.017
+     - 
+     - 0 (router)
+     - 1,039,395
 
 Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``synthesis_first.rst`` and ``placement_repair.rst``, P2 to P5 in
@@ -658,5 +685,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, L1, L2 and F9 in ``eco_lead.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

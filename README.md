@@ -11,23 +11,24 @@ sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
 
-![Final layout after fill, run E13's database](runs/routed.png)
+![Final layout after fill, run L2's database](runs/routed.png)
 
-The sign-off command passes the block: run F8 ends in **SIGNOFF PASS**
+The sign-off command passes the block: run F9 ends in **SIGNOFF PASS**
 with 30 checks passing and no pending row (`signoff run
-signoff/nunatak_fw.toml -D variant=e13`, a variant holding copies of the
+signoff/nunatak_fw.toml -D variant=l2`, a variant holding copies of the
 final database, DEF, netlist and GDS that `make flow-final` wrote after
-E13; figures in `runs/signoff.csv`, record in `runs/eco_close.rst`). The
-specification's SRAM clock lead (DR-8), which sign-off does not judge,
-is still missed on every SRAM by the project's own check (table below),
-so the clock tree stage's target is open.
+L2; figures in `runs/signoff.csv`, record in `runs/eco_lead.rst`). The
+specification's SRAM clock lead (DR-8), which sign-off does not judge, is
+met on every SRAM by the project's own check on the same database (table
+below).
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
-an ECO on the routed database, a closing ECO on its result, fill, GDS and
-the hand-off views. The final database of F8 comes from R13's routed
-database, A4's antenna diodes, E11's two ECO rounds and E13's closing
-round (records in `runs/eco_rounds.rst`, `runs/eco_extraction.rst` and
-`runs/eco_close.rst`).
+an ECO on the routed database, a closing ECO on its result, the SRAM
+clock lead set on the extraction, fill, GDS and the hand-off views. The
+final database of F9 comes from R13's routed database, A4's antenna
+diodes, E11's two ECO rounds, E13's closing round and L2's lead stage
+(records in `runs/eco_rounds.rst`, `runs/eco_extraction.rst`,
+`runs/eco_close.rst` and `runs/eco_lead.rst`).
 
 ## Targets and results
 
@@ -38,16 +39,16 @@ round (records in `runs/eco_rounds.rst`, `runs/eco_extraction.rst` and
 | About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
 | Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | met: setup +0.085 ns at slow in func, capture and bist, worst from `u_rule_merge.meter_select[41]` to `u_meter.g_bucket[38].level_q[2]`; shift meets; hold +0.017 ns at fast | `signoff`, run F8 |
-| Hold buffers under 10% of cell area | 0.50% (315 cells, 5,144 um2 of 1,038,927 um2) on the final database | `scripts/hold_buffers.py`, run E13's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | missed with extracted parasitics: 0.474 to 0.851 ns slow, 0.208 to 0.365 ns fast (E11: 0.503 to 0.879 and 0.223 to 0.380); shortest at connection bank 0, whose clock trunk is guided along a 1,498 um detour (about 500 um at the other banks) | `scripts/sram_clock_offset.py --spef`, run E13's database with the closing ECO's own extraction |
-| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F8; run I1 |
+| Core clock 117.5 MHz, every mode, both corners | met: setup +0.055 ns at slow in func, capture and bist, worst from `g_conn[1].u_bank.init_write` to `A_MEN` of connection bank 1's low SRAM; shift meets; hold +0.017 ns at fast | `signoff`, run F9 |
+| Hold buffers under 10% of cell area | 0.51% (326 cells, 5,323 um2 of 1,039,395 um2) on the final database | `scripts/hold_buffers.py`, run L2's database |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | met with extracted parasitics: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast (E13 before the lead stage: 0.474 to 0.851 and 0.208 to 0.365) | `scripts/sram_clock_offset.py --spef`, run L2's database with the lead stage's own extraction |
+| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F9; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run E13's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run E13's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F8 |
+| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run L2's database |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run L2's database |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F9 |
 
-Checks that pass in run F8: all 30 that apply (lock, design, size,
+Checks that pass in run F9: all 30 that apply (lock, design, size,
 structure, placement, antenna, grid, coverage, equiv, bench, macros,
 crossings, parasitics, electrical, slack, corners, routing, power,
 exceptions, constrained, clocks, sdc, gatesim, ir, rtl, lvs, mutants, drc,
@@ -70,7 +71,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-lead`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), the SRAM clock lead (delay chains at the register roots and a trim chain for each SRAM's clock, chosen on the extraction, then sizing and hold repair; kept only if the lead is met and setup, slew, routing and antennas are clean), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
@@ -145,24 +146,23 @@ named in the commit.
   supply via stacks under the TopMetal1 straps, Metal4 over the SRAMs'
   supply vias) cleared only when their nets were routed anew with the
   full schedule (E13: 54 iterations).
-- The SRAM clock lead misses DR-8 on every macro (sign-off does not judge
-  it; `scripts/sram_clock_offset.py` does): 0.501 to 0.864 ns slow
-  and 0.219 to 0.372 ns fast on E9's database, 0.503 to 0.879 ns and
-  0.223 to 0.380 ns on E11's, 0.474 to 0.851 ns and 0.208 to 0.365 ns on
-  E13's (F3: 0.510 to 0.875 ns slow). E13's 0.03 ns loss came with the
-  SRAM clock trunk `sram_clock_trunk_1_clk`, which the closing ECO's router
-  rerouted in part beside a marker net (0.352 to 0.374 pF). A uniform delay
-  at the register tree's root would not fit the leads into the 0.2 ns
-  window, since they spread over 0.38 ns; the SRAM branches would need
-  delays of their own as well. Neither was tried. The register tree
-  arrives about 0.44 ns earlier once extracted than the clock tree stage's
-  estimate, which sets the lead. Connection bank 0's trunk (`sram_clock_channel1_0_1_clk`) is
-  guided from its tile buffer west to the core edge and back on Metal5,
-  1,498 um for a 494 um span, because Metal3 in its channel is full and
-  Metal4 is blocked over the macros. A probe with the clock nets on Metal4
-  and Metal5 (K1) cured that net but moved the detour to the east column
-  and left overflow. Why the other banks' leads fell from F2 to F3 was not
-  traced.
+- The SRAM clock lead (DR-8) is met only once the lead stage has set it
+  on the extraction (L2: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast,
+  inside 1.0 to 1.2 and 0.45). The clock tree stage still sets it on
+  placement estimates, from which the routed design differs by about
+  0.44 ns on the register tree, and the SRAM branch, balanced on
+  estimates, spreads over 0.32 ns once routed; the lead stage's trims
+  make up for both. Connection bank 0's trunk
+  (`sram_clock_channel1_0_1_clk`) is guided from its tile buffer west to
+  the core edge and back on Metal5, 1,498 um for a 494 um span, because
+  Metal3 in its channel is full and Metal4 is blocked over the macros.
+  The lead costs the SRAM input paths their time: F9's worst setup path
+  (+0.055 ns) ends at an SRAM input.
+- The lead stage's legalization, reroute, route and diode steps are a
+  third copy of those of the ECO round and the closing ECO. The closing
+  ECO's buffers beside SRAM inputs are named from 1 in every run, so that
+  step stops on a database that already has them (L1, which ran the
+  closing ECO's repair session on its own result).
 - Register-tree nets such as `clknet_6_3_0_clk_regs` serve capture
   registers in two channels of one column and are guided around the
   macro between them (2,189 um for a 641 um span). The ECOs move
