@@ -215,6 +215,15 @@ Own checks on L2's database (each run by hand on the copies in variant
   ``5_6_lead.odb``): slow lead 1.092 to 1.162 ns (mean 1.126), fast 0.473
   to 0.503 ns (mean 0.486), pass; against the earliest launching register
   0.798 ns slow and 0.353 ns fast.
+- ``scripts/clock_report.py --spef`` (same extraction), a report that
+  this session added; it failed, as it must, on the stitched database
+  before the clock tree (no built tree on any clock). Mean insertion delay
+  and skew at the registers, slow corner, with E13's database in
+  brackets: clk 3.634 ns and 0.806 ns (3.055 and 0.806), reg_clk 3.950
+  and 0.070 ns (3.358 and 0.065), tap_tck 0.941 and 0.093 ns (the same);
+  at fast clk 1.518 and 0.355 ns (1.271 and 0.355). reg_clk's registers
+  stay about 0.3 ns later than clk's once extracted, as on E13.
+  Utilization 63.6% with the macros.
 - ``scripts/hold_buffers.py``: 326 hold cells, 5,323 um2 of 1,039,395 um2,
   0.51% (limit 10%), pass.
 - ``scripts/scan_shift.sh --database``: ``8 passed, 0 failed``.

@@ -42,6 +42,7 @@ diodes, E11's two ECO rounds, E13's closing round and L2's lead stage
 | Core clock 117.5 MHz, every mode, both corners | met: setup +0.055 ns at slow in func, capture and bist, worst from `g_conn[1].u_bank.init_write` to `A_MEN` of connection bank 1's low SRAM; shift meets; hold +0.017 ns at fast | `signoff`, run F9 |
 | Hold buffers under 10% of cell area | 0.51% (326 cells, 5,323 um2 of 1,039,395 um2) on the final database | `scripts/hold_buffers.py`, run L2's database |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | met with extracted parasitics: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast (E13 before the lead stage: 0.474 to 0.851 and 0.208 to 0.365) | `scripts/sram_clock_offset.py --spef`, run L2's database with the lead stage's own extraction |
+| Insertion delay and skew per clock, utilization (reported) | slow corner, mean and skew at the registers: clk 3.634 ns, 0.806 ns (7,381 pins); reg_clk 3.950 ns, 0.070 ns; tap_tck 0.941 ns, 0.093 ns; fast: clk 1.518 ns, 0.355 ns. Utilization 63.6% with the macros | `scripts/clock_report.py --spef`, run L2's database with the lead stage's own extraction |
 | Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F9; run I1 |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
 | Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run L2's database |
@@ -74,6 +75,7 @@ which must fail. Other targets:
 | `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-lead`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), the SRAM clock lead (delay chains at the register roots and a trim chain for each SRAM's clock, chosen on the extraction, then sizing and hold repair; kept only if the lead is met and setup, slew, routing and antennas are clean), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make runs/chain_report.txt` | the chain report of the stitched database |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
+| `scripts/sram_clock_offset.py`, `scripts/clock_report.py`, `scripts/hold_buffers.py` | SRAM clock lead against the launching registers; insertion delay and skew per clock and utilization (fails where a clock has no built tree); hold-buffer share of the cell area |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
 | `make check-views` | reads the views back: files, LEF pins, each Liberty view's pins and arcs (fast clock-to-output under 0.9 of slow), netlist with each SPEF, each mode SDC; then the same check on a planted bad view, which must fail |
 | `make flow-timing` | placed timing of the four modes |
