@@ -88,3 +88,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 3:2 at 56% of the synthesized cells and macros
+max = 5517000

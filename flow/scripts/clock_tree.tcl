@@ -292,13 +292,7 @@ check_placement -verbose
 # Port budgets follow the built tree, so the constraints are read again with
 # the tree marked as built. Setup is repaired in the functional mode: the
 # implementation constraints leave scan enable free, and its paths into the
-# register port, which no mode times, would take over the repair. Hold is
-# repaired with scan enable and BIST enable set free, and then with the shift
-# constraints. Test mode stays held: every mode holds it, and left free it
-# times the TAP register through the reset bypass into both domains, where
-# the repair stops at its do-not-touch buffer. A second read of constraints
-# keeps the first one's case analysis and exceptions, so those that differ
-# are taken off by hand.
+# register port, which no mode times, would take over the repair.
 set ::clock_tree_built 1
 proc report_mode {mode} {
   puts [format "After repair, %s constraints: setup %.3f ns (TNS %.3f), hold %.3f ns at slow, %.3f ns at fast" $mode \
@@ -313,20 +307,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 report_mode func
 
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-report_mode flow
-
-foreach {launch capture} {clk reg_clk reg_clk clk} {
-  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
-  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-report_mode shift
+repair_hold 0.05 8 placement report_mode
 
 gather_port_cells
 detailed_placement

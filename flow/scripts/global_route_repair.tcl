@@ -54,19 +54,7 @@ for {set round 0} {$round < 2} {incr round} {
 # HOLD
 # As in the earlier stages: scan enable and BIST enable free, then the shift
 # constraints with the exceptions that shift does not set taken off.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-report_mode flow
-foreach {launch capture} {clk reg_clk reg_clk clk} {
-  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
-  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-report_mode shift
+repair_hold 0.05 8 global_routing report_mode
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion \

@@ -263,3 +263,31 @@ proc gather_port_cells {} {
   }
   puts "Port cells moved: $moved"
 }
+
+# HOLD REPAIR
+# Hold is repaired with scan enable and BIST enable set free, and then with
+# the shift constraints. Test mode stays held: every mode holds it, and left
+# free it times the TAP register through the reset bypass into both domains,
+# where the repair stops at its do-not-touch buffer. A second read of
+# constraints keeps the first one's case analysis and exceptions, so those
+# that shift does not set are taken off by hand. The parasitics are estimated
+# again after the read (placement or global_routing), or left as they are
+# after an extraction.
+proc repair_hold {margin max_buffer_percent parasitics report} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_buffer_percent
+  {*}$report flow
+
+  foreach {launch capture} {clk reg_clk reg_clk clk} {
+    unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
+    unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+  read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  if {$parasitics ne ""} {
+    estimate_parasitics -$parasitics
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_buffer_percent
+  {*}$report shift
+}
