@@ -41,8 +41,34 @@ check-views: views
 	bash scripts/check_views_fails.sh --views $(FLOW_VIEWS)
 
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+# The command judges the base variant's final database while the own
+# scripts run on that database, its netlist and the views' extraction. Each
+# prints one line, and the target fails when the command or any script does.
+FINAL = $(FLOW_RESULTS)/6_final
+OWN = $(BUILD)/signoff/own
+SIGNOFF_JOBS = 6
+OWN_CHECKS = chain_report scan_shift xcheck sram_clock_lead hold_buffers clock_report views views_fail
+own_chain_report = python3 scripts/chain_report.py $(FINAL).odb
+own_scan_shift = bash scripts/scan_shift.sh --netlist $(FINAL).v --report runs/chain_report.txt --out $(OWN)/scan
+own_xcheck = bash scripts/xcheck.sh --netlist $(FINAL).v --out $(OWN)/xcheck
+own_sram_clock_lead = python3 scripts/sram_clock_offset.py $(FINAL).odb --spef $(FLOW_VIEWS)/nunatak_fw_slow.spef $(FLOW_VIEWS)/nunatak_fw_fast.spef --report $(OWN)/sram_clock_lead.txt
+own_hold_buffers = python3 scripts/hold_buffers.py $(FINAL).odb
+own_clock_report = python3 scripts/clock_report.py $(FINAL).odb --spef $(FLOW_VIEWS)/nunatak_fw_slow.spef $(FLOW_VIEWS)/nunatak_fw_fast.spef
+own_views = bash scripts/check_views.sh --views $(FLOW_VIEWS) --out $(OWN)/views
+own_views_fail = bash scripts/check_views_fails.sh --views $(FLOW_VIEWS)
+
+define own_check
+if $(own_$(1)) > $(OWN)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; echo "$$verdict  $(1): $$(tail -n 1 $(OWN)/$(1).log)";
+endef
+
+signoff: flow-final flow-views
+	@rm -rf $(OWN) && mkdir -p $(OWN)
+	@signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full > $(OWN)/signoff.log 2>&1 & command=$$!; \
+	status=0; \
+	$(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
+	if wait $$command; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	echo "$$verdict  signoff: $$(tail -n 1 $(OWN)/signoff.log)"; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/bench $(BUILD)/views_check

@@ -112,37 +112,168 @@ Every crossing between the domains is inside the block and is
 synchronized there, so the chip needs no timing relation between the
 clocks in functional operation.
 
-The block's registers on clk are clocked about 3.6 ns after the ``clk``
-pin at the slow corner (mean of the port registers, sign-off run F9),
-since a delay chain at the register tree's root keeps the SRAM clocks 1.0
-to 1.2 ns ahead of them. The port budgets above count from that mean
-arrival, and the timing views carry it: clock to ``verdict_valid`` is
-4.53 ns at slow and 1.95 ns at fast.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the registers, from the clock pin,
+with the extracted parasitics of the final database of run L2 (the
+database that run F9 signed off), as ``scripts/clock_report.py`` measures
+it. Each arrival is the mean of its early and late values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 12 12 22
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - clk
+     - slow
+     - 7,381
+     - 3.304
+     - 3.634
+     - 4.110
+     - 0.806
+   * - clk
+     - fast
+     - 7,381
+     - 1.385
+     - 1.518
+     - 1.739
+     - 0.355
+   * - reg_clk
+     - slow
+     - 88
+     - 3.938
+     - 3.950
+     - 4.007
+     - 0.070
+   * - reg_clk
+     - fast
+     - 88
+     - 1.625
+     - 1.631
+     - 1.662
+     - 0.037
+   * - tap_tck
+     - slow
+     - 61
+     - 0.924
+     - 0.941
+     - 1.017
+     - 0.093
+   * - tap_tck
+     - fast
+     - 61
+     - 0.379
+     - 0.388
+     - 0.424
+     - 0.046
+
+The clk tree is late by design. A delay chain at the root of the register
+tree keeps the sixteen SRAM clocks 1.0 to 1.2 ns ahead of the registers at
+the slow corner, so that the SRAMs' read data reach the registers in time.
+The registers on the key and verdict ports lie within 0.311 ns of
+their mean arrival (run F9, limit 0.5 ns).
+
+The chip's clock tree balances against the mean arrival at the port
+registers, not against the clock pin. The port budgets above count from
+that mean, and the Liberty views carry it in their clock-to-output and
+setup arcs (clock to ``verdict_valid`` 4.53 ns at slow and 1.95 ns at
+fast, run L2). A chip register that talks to the key or verdict link sees
+the block's pin as a sink with about 3.6 ns of insertion delay at slow and
+1.5 ns at fast. The chip either delivers ``clk`` to the block that much
+earlier than to its own registers, or leaves the difference in the link's
+budget.
 
 Resets
 ------
 
-The three resets are active low and asserted asynchronously. ``rst_n`` and
-``reg_rst_n`` are released through synchronizers in the block, so their
-release needs no timing at the chip. ``tap_trst_n`` acts directly on the
-TAP controller and must be released while ``tap_tms`` is high. The resets
-may be asserted and released in any order. What each does alone is given
-in the Interface note, section Resets. After ``rst_n`` the block clears
-its tables for 512 cycles before it takes the first key.
+The three resets are active low and asserted asynchronously. What each
+does alone, in mid-traffic and in the first cycle after its release, is
+given in the Interface note, section Resets. The chip must meet these
+requirements:
+
+- ``tap_tms`` is high when ``tap_trst_n`` is released, as IEEE 1149.1
+  requires. The TAP controller and IR are reset directly by the pin, so
+  the first rising ``tap_tck`` edge after the release is taken.
+- ``rst_n`` and ``reg_rst_n`` are released through synchronizers in the
+  block, so their release needs no timing relation to the clocks. A
+  domain leaves reset on the second edge of its clock after the release.
+- The resets may be asserted and released in any order, and each may be
+  asserted alone. A reset of one domain leaves the other two running.
+- After ``rst_n`` the block clears its tables for 512 ``clk`` cycles, with
+  ``key_ready`` low, before it takes the first key.
+- A register access that is unacknowledged when ``reg_rst_n`` is asserted
+  may or may not have landed, so the master reissues it after the reset.
+- In scan test the tester controls every reset through the pins, since
+  test mode bypasses the synchronizers. ``rst_n`` and ``reg_rst_n`` are
+  held inactive through capture.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``key_*``, ``verdict_*``
+     - west
+     - Metal5
+   * - ``clk``, ``rst_n``
+     - west
+     - Metal3
+   * - register port, TAP, ``scan_*``
+     - south
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - north and south
+     - TopMetal1
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block apart from the
+pins, so the chip reaches each signal pin at the block's edge and routes
+over the block on TopMetal2 only. The LEF gives each pin's antenna gate
+and diffusion areas. The block has little room left for diodes near its
+edge, so the chip should repair antennas on its own side of a pin.
 
 Supply
 ------
 
-The supply pins (``VDD`` and ``VSS``) are TopMetal1 shapes at five taps per
-rail along each of the north and south edges, at the centres of five equal
-segments. The block's grid uses Metal5 and TopMetal1 over its whole area,
-so the chip routes nothing on Metal1 to TopMetal1 over the block.
-TopMetal2 belongs to the chip, which feeds each tap from its own TopMetal2
-grid. The SRAMs' array supply is joined to ``VDD`` inside the block.
+The supply pins are TopMetal1 taps, five per rail on each of the north and
+south edges, at the centres of five equal segments of the die's width. The
+tap centres are (x in um, on the south edge at y = 5.00 and on the north
+edge at y = 1,912.72):
 
-The block meets its IR limit (1.6% of the supply per rail at the power of
-its greater workload) measured from the taps. The chip's drop from its
-pads to the taps adds to this and is budgeted at the chip level.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rail
+     - Tap x (um)
+   * - ``VDD``
+     - 280.92, 856.26, 1,431.62, 2,006.96, 2,582.32
+   * - ``VSS``
+     - 294.42, 869.76, 1,445.12, 2,020.46, 2,595.82
+
+The block's grid uses Metal5 and TopMetal1 over its whole area. TopMetal2
+belongs to the chip, which feeds each tap from its own TopMetal2 grid. The
+SRAMs' array supply is joined to ``VDD`` inside the block.
+
+The specification allows 2% of the supply as static IR drop, from the
+chip's pads to the transistors. The block's own share is 1.6% per rail,
+measured from the taps at 1.25 times the power of its greater workload,
+which leaves 0.4% to the chip's TopMetal2 grid and pads. The block's
+drop at the release workload (the BIST run, 81.3 mW) is 0.29% on ``VDD``
+and 0.32% on ``VSS`` (run F9), so the chip may use up to 1.68% on the rail
+that the block loads most, if it budgets against the measured figure
+rather than the block's limit.
 
 Test
 ----
@@ -153,3 +284,23 @@ and can stand in the chip's TAP chain. The IDCODE is the parameter
 assigned by chip integration and must be set before the block is hardened
 for release, because a hard block takes no parameter override. The scan
 chains, modes and BIST procedure are in the Test description.
+
+Known limits
+------------
+
+- The sweep takes only idle slots. A slot is every second ``clk`` cycle,
+  and it is idle when no key enters the connection lookup, no register-port
+  connection access is armed, and neither the init sweep nor BIST owns the
+  banks. An expired entry that no key probes is cleared only by the sweep,
+  and its age is counted modulo 2^16 ticks, so it reads as live again once
+  its age wraps. Ageing is guaranteed when every interval of
+  (65,535 - T) x (``TICK_DIV`` + 1) cycles holds at least 512 idle slots,
+  where T is the larger of ``TIMEOUT_NEW`` and ``TIMEOUT_EST``. At the
+  reset values (T = 4,096 ticks, ``TICK_DIV`` = 65,535) the interval is
+  about 34 s, so any load that leaves 512 slots idle in 34 s keeps every
+  entry aged. A key link that offers a key in every slot for longer than
+  that stops the sweep, and an entry that no key probes can then look live
+  again.
+- The IDCODE manufacturer field is a parameter of ``nunatak_fw`` and must
+  be set before the block is hardened, as given under Test.
+
