@@ -110,9 +110,20 @@ placement) and without the macros. The flow's synthesis gave 23,329 cells
 at 16 meters and 32,631 at 48, about 291 cells a meter, so 42 meters come
 nearest at about 30,900. The first synthesis of the complete RTL, at the
 planned 32 meters, gave 28,086 cells without those buffers (35,985 with
-them). Later RTL changes for timing raised the count at 42 meters to 35,466
-(the sign-off size check, which also leaves out tie cells), and ``METERS``
-was not moved again.
+them).
+
+The planned size stays 31,000 cells. The measured size at 42 meters is
+36,123 logic cells without ABC's buffers (36,827 with the tie cells), at
+the floorplan stage of run P19, which is the frozen RTL's synthesis. It
+grew after the trial synthesis because the placed critical paths were
+fixed in the RTL. In runs P13 and P14 the burst compare became one carry
+chain behind a carry-save layer, the level clock gates open on the
+registered select, the BIST compare is registered per byte, and both tuple
+orders are hashed in parallel. By the sign-off size check the count at
+42 meters went from 32,421 (P12) to 35,466 (P14). The floorplan stage
+counts the frozen RTL's netlist itself, which gives the 36,123 above. ``METERS`` was not moved
+again, because it only sets how many meters the block offers, and lowering
+it to meet the estimate would have cut function.
 
 Pipeline
 --------
