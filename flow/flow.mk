@@ -7,7 +7,6 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/nunatak_fw/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SCRIPTS = $(CURDIR)/flow/scripts
 FLOW_MODES = func shift capture bist
-FLOW_CORNERS = slow fast
 
 # Runs are repeatable only at a fixed thread count, so every stage runs with
 # ten threads, whatever the command line says.
@@ -82,8 +81,7 @@ $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_STAMPS)/detail_place.hash | $(FLOW_RESU
 $(FLOW_RESULTS)/3_6_scan_stitch.odb: $(FLOW_STAMPS)/scan_stitch.hash | $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(call flow_stage,scan_stitch,3_6_scan_stitch)
 
-runs/chain_report.txt: $(FLOW_RESULTS)/3_6_scan_stitch.odb scripts/chain_report.py
-	python3 scripts/chain_report.py $(FLOW_RESULTS)/3_6_scan_stitch.odb
+
 
 # CLOCK TREE
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/clock_tree.hash | $(FLOW_RESULTS)/3_6_scan_stitch.odb
@@ -123,12 +121,14 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_6_le
 	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
 
 # HAND-OFF VIEWS
-# Each SPEF and each timing view has an openroad session of its own, so that
-# one corner is loaded at a time. The timing views of a corner read its SPEF.
+# Each SPEF, timing view and mode SDC has an openroad session of its own, so
+# that one corner is loaded at a time. The timing views and SDCs of a corner
+# read its SPEF.
 FLOW_VIEWS = $(FLOW_RESULTS)/views
-FLOW_VIEW_FILES = nunatak_fw.gds nunatak_fw.v nunatak_fw.lef clocks_and_ports.tcl \
-  $(foreach corner,$(FLOW_CORNERS),nunatak_fw_$(corner).spef) \
-  $(foreach mode,$(FLOW_MODES),$(mode).sdc $(foreach corner,$(FLOW_CORNERS),nunatak_fw_$(mode)_$(corner).lib))
+FLOW_VIEW_CORNERS = slow typ fast
+FLOW_VIEW_FILES = nunatak_fw.gds nunatak_fw.v nunatak_fw.lef \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),nunatak_fw_$(corner).spef \
+    $(foreach mode,$(FLOW_MODES),nunatak_fw_$(mode)_$(corner).lib nunatak_fw_$(mode)_$(corner).sdc))
 
 $(FLOW_VIEWS)/nunatak_fw.gds $(FLOW_VIEWS)/nunatak_fw.v: $(FLOW_VIEWS)/nunatak_fw.%: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
@@ -140,21 +140,14 @@ $(FLOW_VIEWS)/nunatak_fw.lef: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_fina
 $(FLOW_VIEWS)/nunatak_fw_%.spef: $(FLOW_STAMPS)/views.hash | $(FLOW_RESULTS)/6_final.odb
 	$(call flow_stage,write_views,6_views_spef_$*,VIEW=spef VIEW_CORNER=$*)
 
-define flow_timing_view
+define flow_mode_views
 $(FLOW_VIEWS)/nunatak_fw_$(1)_$(2).lib: $(FLOW_STAMPS)/views.hash $(FLOW_VIEWS)/nunatak_fw_$(2).spef | $(FLOW_RESULTS)/6_final.odb
 	$$(call flow_stage,write_views,6_views_$(1)_$(2),VIEW=liberty VIEW_MODE=$(1) VIEW_CORNER=$(2))
+
+$(FLOW_VIEWS)/nunatak_fw_$(1)_$(2).sdc: $(FLOW_STAMPS)/views.hash $(FLOW_VIEWS)/nunatak_fw_$(2).spef | $(FLOW_RESULTS)/6_final.odb
+	$$(call flow_stage,write_views,6_views_sdc_$(1)_$(2),VIEW=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2))
 endef
-$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_timing_view,$(mode),$(corner)))))
-
-# The mode SDCs source clocks_and_ports.tcl from their own folder, so it is
-# handed off beside them.
-$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(FLOW_VIEWS)/clocks_and_ports.tcl: constraints/clocks_and_ports.tcl
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_VIEW_CORNERS),$(eval $(call flow_mode_views,$(mode),$(corner)))))
 
 # PLACED TIMING
 $(FLOW_REPORTS)/3_5_place_dp_%.summary: $(FLOW_STAMPS)/timing.hash | $(FLOW_RESULTS)/3_5_place_dp.odb

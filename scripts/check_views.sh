@@ -5,9 +5,9 @@ set -u
 VIEWS=build/flow/results/ihp-sg13g2/nunatak_fw/base/views
 OUT=build/views_check
 MINUTES=10
-ITEMS=5
+ITEMS=6
 MODES=(func shift capture bist)
-CORNERS=(slow fast)
+CORNERS=(slow typ fast)
 
 fail() {
     echo "$1"
@@ -35,16 +35,19 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 TECH_LEF=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STDCELL_LEF=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEF=$KIT/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 declare -A STDCELL_LIB=(
     [slow]=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    [typ]=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     [fast]=$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 )
 declare -A SRAM_LIB=(
     [slow]=$KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+    [typ]=$KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
     [fast]=$KIT/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 )
-for file in "$TECH_LEF" "$SRAM_LEF" "${STDCELL_LIB[@]}" "${SRAM_LIB[@]}"; do
+for file in "$TECH_LEF" "$STDCELL_LEF" "$SRAM_LEF" "${STDCELL_LIB[@]}" "${SRAM_LIB[@]}"; do
     [ -f "$file" ] || fail "missing kit file: $file"
 done
 [ -d "$VIEWS" ] || fail "missing views folder: $VIEWS"
@@ -347,12 +350,125 @@ foreach {name use} {VDD POWER VSS GROUND} {
 puts END
 EOF
 
+cat > "$OUT/antenna.py" <<'EOF'
+import os
+
+import odb
+from openroad import Design, Tech
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+
+
+def total(areas):
+    return sum(area for area, layer in areas)
+
+
+def largest(areas):
+    return max((area for area, layer in areas), default=0.0)
+
+
+# STATED IN THE ABSTRACT
+abstract = odb.dbDatabase.create()
+odb.read_lef(abstract, os.environ["TECH_LEF"])
+odb.read_lef(abstract, os.environ["VIEWS"] + "/nunatak_fw.lef")
+master = abstract.findMaster("nunatak_fw")
+problems = []
+stated = {}
+for term in master.getMTerms():
+    if term.getSigType() != "SIGNAL":
+        continue
+    name = term.getName()
+    layers = {box.getTechLayer().getName() for pin in term.getMPins() for box in pin.getGeometry()}
+    gate = term.getDefaultAntennaModel().getGateArea() if term.hasDefaultAntennaModel() else []
+    diff = term.getDiffArea()
+    for area, layer in gate + diff:
+        if layer is None or layer.getName() not in layers:
+            problems.append(f"pin {name} has an antenna area off its pin layer {' '.join(sorted(layers))}")
+    stated[name] = (total(gate), total(diff))
+
+# REACHED IN THE NETLIST
+# A kit pin gives its area once for each layer it names, and the largest
+# counts.
+tech = Tech()
+for path in (os.environ["TECH_LEF"], os.environ["STDCELL_LEF"], os.environ["SRAM_LEF"]):
+    tech.readLef(path)
+for path in (os.environ["STDCELL_LIB"], os.environ["SRAM_LIB"]):
+    tech.readLiberty(path)
+design = Design(tech)
+design.readVerilog(os.environ["VIEWS"] + "/nunatak_fw.v")
+design.link("nunatak_fw")
+compared = 0
+for bterm in design.getBlock().getBTerms():
+    name = bterm.getName()
+    gate = diff = 0.0
+    for iterm in bterm.getNet().getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.hasDefaultAntennaModel():
+            gate += largest(mterm.getDefaultAntennaModel().getGateArea())
+        diff += largest(mterm.getDiffArea())
+    if gate == 0 and diff == 0:
+        problems.append(f"port {name} reaches no pin with antenna data in the netlist")
+    elif name not in stated:
+        problems.append(f"no pin {name} in the abstract")
+    else:
+        for kind, reached, given in zip(("gate", "diffusion"), (gate, diff), stated[name]):
+            if abs(given - reached) > 0.0001 + 0.001 * reached:
+                problems.append(f"pin {name} states {given:.4f} um2 of {kind} area, the netlist reaches {reached:.4f}")
+        compared += 1
+
+for problem in problems[:5]:
+    fail(problem)
+if len(problems) > 5:
+    fail(f"{len(problems) - 5} more antenna mismatches")
+print(f"VALUE {compared}")
+print("END")
+EOF
+
 cat > "$OUT/constraints.tcl" <<'EOF'
 source $::env(COMMON)
 link_netlist
-read_sdc $::env(VIEWS)/$::env(MODE).sdc
-if {[get_clocks -quiet clk] eq {}} {
-  fail "$::env(MODE).sdc defines no clock clk"
+set name nunatak_fw_$::env(MODE)_$::env(CORNER).sdc
+
+# STANDALONE
+# The chip team has none of the sign-off command's helpers, so the SDC may
+# neither name them nor source any file, and source is disabled while the
+# SDC is read.
+set stream [open $::env(VIEWS)/$name]
+set text [read $stream]
+close $stream
+foreach pattern {{^\s*source\M.*} {\S*sdc\.tcl} {\S*clocks_and_ports\.tcl} {\S*mean_arrival\S*} {\S*mean_clock_arrival\S*}} {
+  if {[regexp -line -- $pattern $text found]} {
+    fail "$name has \"[string trim $found]\""
+  }
+}
+rename ::source ::source_file
+proc ::source {args} {
+  fail "$::name sources [lindex $args end]"
+}
+read_sdc $::env(VIEWS)/$name
+
+# CLOCKS
+foreach clock {clk reg_clk tap_tck} {
+  if {[get_clocks -quiet $clock] eq {}} {
+    fail "$name defines no clock $clock"
+  }
+}
+
+# PORT BUDGETS
+# Only the clocks and the three asynchronous resets go without an input
+# delay, and no output goes without an output delay.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay -no_output_delay
+set report [sta::redirect_string_end]
+set allowed {rst_n reg_rst_n tap_trst_n}
+foreach line [split $report \n] {
+  set line [string trim $line]
+  if {$line eq {} || [regexp {^Warning: There (is|are) \d+ (input|output) ports? missing set_(input|output)_delay\.$} $line]} continue
+  if {$line ni $allowed} {
+    fail "$name leaves $line without a port delay"
+  }
 }
 puts END
 EOF
@@ -360,14 +476,11 @@ EOF
 COMMON_ENV=(COMMON="$OUT/common.tcl" VIEWS="$VIEWS" PORTS="$OUT/ports.txt")
 
 # 1 FILES
-FILES=(nunatak_fw.gds nunatak_fw.v nunatak_fw.lef clocks_and_ports.tcl)
+FILES=(nunatak_fw.gds nunatak_fw.v nunatak_fw.lef)
 for corner in "${CORNERS[@]}"; do
     FILES+=("nunatak_fw_$corner.spef")
-done
-for mode in "${MODES[@]}"; do
-    FILES+=("$mode.sdc")
-    for corner in "${CORNERS[@]}"; do
-        FILES+=("nunatak_fw_${mode}_$corner.lib")
+    for mode in "${MODES[@]}"; do
+        FILES+=("nunatak_fw_${mode}_$corner.lib" "nunatak_fw_${mode}_$corner.sdc")
     done
 done
 reasons=()
@@ -377,7 +490,7 @@ done
 report_item "1 files" "all ${#FILES[@]} views present and not empty in $VIEWS"
 
 # NETLIST PORTS
-# The slow session also writes the netlist's ports, which items 2 and 3
+# The slow session also writes the netlist's ports, which items 2 to 4
 # compare against.
 declare -A NETLIST_PROBLEM NETLIST_UNLOADED
 for corner in "${CORNERS[@]}"; do
@@ -402,12 +515,26 @@ else
 fi
 report_item "2 abstract" "macro nunatak_fw has the $PORT_COUNT netlist ports with their directions, and VDD and VSS"
 
-# 3 TIMING VIEWS
+# 3 ANTENNA AREAS
+reasons=()
+if [ "$PORT_COUNT" -eq 0 ]; then
+    reasons+=("no port list, since the netlist did not link (see $OUT/netlist_slow.log)")
+else
+    env VIEWS="$VIEWS" TECH_LEF="$TECH_LEF" STDCELL_LEF="$STDCELL_LEF" SRAM_LEF="$SRAM_LEF" \
+        STDCELL_LIB="${STDCELL_LIB[slow]}" SRAM_LIB="${SRAM_LIB[slow]}" \
+        timeout "${MINUTES}m" openroad -python -no_init -no_splash -threads 1 -exit "$OUT/antenna.py" > "$OUT/antenna.log" 2>&1
+    reason=$(problem "$OUT/antenna.log" $?)
+    [ -n "$reason" ] && reasons+=("$reason")
+fi
+PIN_COUNT=$(awk '$1 == "VALUE" && $2 ~ /^[0-9]+$/ { print $2 }' "$OUT/antenna.log" 2>/dev/null)
+report_item "3 antenna areas" "${PIN_COUNT:-no} signal pins state, on their own layer, the gate and diffusion areas that their nets reach in the netlist"
+
+# 4 TIMING VIEWS
 # A fast view written with the slow corner loaded as well carries nearly the
 # slow clock-to-output, within 1% of it at the chip-top load. The kit's fast
 # cells take about 0.42 of their slow delay and the fast extraction 0.79 of
 # the slow capacitance, so a true fast view stays under 0.8 of the slow
-# figure, and 0.9 is required.
+# figure, and 0.9 is required. The typical view must lie between the two.
 FAST_LIMIT=0.9
 reasons=()
 figures=()
@@ -423,32 +550,36 @@ else
             [ -n "$reason" ] && reasons+=("$mode $corner: $reason")
             DELAY[$corner]=$(awk '$1 == "VALUE" && $2 ~ /^-?[0-9]+\.[0-9]+$/ { print $2 }' "$OUT/$name.log")
         done
-        if [ -z "${DELAY[slow]}" ] || [ -z "${DELAY[fast]}" ]; then
-            reasons+=("$mode: no clock-to-output figure for verdict_valid")
-        elif awk -v fast="${DELAY[fast]}" -v slow="${DELAY[slow]}" -v limit="$FAST_LIMIT" 'BEGIN { exit !(fast < limit * slow) }'; then
-            figures+=("$mode ${DELAY[fast]}/${DELAY[slow]}")
-        else
+        if [ -z "${DELAY[slow]}" ] || [ -z "${DELAY[typ]}" ] || [ -z "${DELAY[fast]}" ]; then
+            reasons+=("$mode: no clock-to-output figure for verdict_valid at every corner")
+        elif ! awk -v fast="${DELAY[fast]}" -v slow="${DELAY[slow]}" -v limit="$FAST_LIMIT" 'BEGIN { exit !(fast < limit * slow) }'; then
             reasons+=("$mode: clock to verdict_valid is ${DELAY[fast]} ns in the fast view, not below $FAST_LIMIT of ${DELAY[slow]} ns in the slow view")
+        elif ! awk -v fast="${DELAY[fast]}" -v typical="${DELAY[typ]}" -v slow="${DELAY[slow]}" 'BEGIN { exit !(fast < typical && typical < slow) }'; then
+            reasons+=("$mode: clock to verdict_valid is ${DELAY[typ]} ns in the typical view, outside ${DELAY[fast]} to ${DELAY[slow]} ns")
+        else
+            figures+=("$mode ${DELAY[fast]}/${DELAY[typ]}/${DELAY[slow]}")
         fi
     done
 fi
-report_item "3 timing views" "8 views match the $PORT_COUNT ports and hold the key-link arcs, clock to verdict_valid fast/slow in ns, fast below $FAST_LIMIT of slow: $(IFS=,; echo "${figures[*]}" | sed 's/,/, /g')"
+report_item "4 timing views" "$((${#MODES[@]} * ${#CORNERS[@]})) views match the $PORT_COUNT ports and hold the key-link arcs, clock to verdict_valid fast/typ/slow in ns, fast below $FAST_LIMIT of slow: $(IFS=,; echo "${figures[*]}" | sed 's/,/, /g')"
 
-# 4 NETLIST AND PARASITICS
+# 5 NETLIST AND PARASITICS
 reasons=()
 for corner in "${CORNERS[@]}"; do
     [ -n "${NETLIST_PROBLEM[$corner]}" ] && reasons+=("$corner: ${NETLIST_PROBLEM[$corner]}")
 done
-report_item "4 netlist and parasitics" "links at both corners, and each SPEF annotates every net with a driver and a load (slow ${NETLIST_UNLOADED[slow]}, fast ${NETLIST_UNLOADED[fast]} drivers without a load left out)"
+report_item "5 netlist and parasitics" "links at the ${CORNERS[*]} corners, and each SPEF annotates every net with a driver and a load (slow ${NETLIST_UNLOADED[slow]}, typ ${NETLIST_UNLOADED[typ]}, fast ${NETLIST_UNLOADED[fast]} drivers without a load left out)"
 
-# 5 MODE CONSTRAINTS
+# 6 MODE CONSTRAINTS
 reasons=()
 for mode in "${MODES[@]}"; do
-    reason=$(run_sta constraints "constraints_$mode" "${COMMON_ENV[@]}" MODE="$mode" \
-        STDCELL_LIB="${STDCELL_LIB[slow]}" SRAM_LIB="${SRAM_LIB[slow]}")
-    [ -n "$reason" ] && reasons+=("$mode: $reason")
+    for corner in "${CORNERS[@]}"; do
+        reason=$(run_sta constraints "constraints_${mode}_$corner" "${COMMON_ENV[@]}" MODE="$mode" CORNER="$corner" \
+            STDCELL_LIB="${STDCELL_LIB[$corner]}" SRAM_LIB="${SRAM_LIB[$corner]}")
+        [ -n "$reason" ] && reasons+=("$mode $corner: $reason")
+    done
 done
-report_item "5 mode constraints" "${MODES[*]} read on the netlist without an error or a warning"
+report_item "6 mode constraints" "$((${#MODES[@]} * ${#CORNERS[@]})) SDCs read on the netlist without sign-off helpers, an error or a warning, with every port but the clocks and resets budgeted"
 
 echo "$PASSED passed, $FAILED failed"
 [ "$FAILED" -eq 0 ]

@@ -12,25 +12,37 @@ while [ $# -gt 0 ]; do
 done
 cd "$(dirname "$0")/.." || exit 1
 
-# PLANTED CASE
-# The copy links every file but the edited view, so the large SPEFs and the
-# GDS are not copied.
+# PLANTED CASES
+# The copy links every file but the edited views, so the large SPEFs and the
+# GDS are not copied. Each planted fault is seen by one item only.
 TEMPORARY=$(mktemp -d)
 trap 'rm -rf "$TEMPORARY"' EXIT
 [ -d "$VIEWS" ] || { echo "missing views folder: $VIEWS"; exit 1; }
-if ! python3 tests/cases/views_drop_pin.py "$VIEWS" "$TEMPORARY/views"; then
-    echo "planted case not written from $VIEWS"
+if ! python3 tests/cases/views_drop_pin.py "$VIEWS" "$TEMPORARY/views" ||
+    ! python3 tests/cases/views_antenna_off.py "$TEMPORARY/views" ||
+    ! python3 tests/cases/views_source_helper.py "$TEMPORARY/views"; then
+    echo "planted cases not written from $VIEWS"
     exit 1
 fi
 
 # CHECK ON THE BAD COPY
-# Only a failure of the timing-view item counts, so that a missing tool or
-# a broken netlist is not taken for the planted fault.
+# Only the failures of the planted items count, so that a missing tool or
+# a broken netlist is not taken for a planted fault.
 scripts/check_views.sh --views "$TEMPORARY/views" --out "$TEMPORARY/check" | tee "$TEMPORARY/check.txt"
 status=${PIPESTATUS[0]}
-if [ "$status" -ne 0 ] && grep -q '^FAIL 3 timing views: func fast: no pin verdict_valid' "$TEMPORARY/check.txt"; then
-    echo "check_views.sh failed on a func fast view without verdict_valid, as it must"
+missed=()
+grep -q '^FAIL 3 antenna areas: pin key_valid states 0.0000 um2 of gate area' "$TEMPORARY/check.txt" ||
+    missed+=("a LEF pin without its antenna areas")
+grep -q '^FAIL 4 timing views: func fast: no pin verdict_valid' "$TEMPORARY/check.txt" ||
+    missed+=("a func fast view without verdict_valid")
+grep -q '^FAIL 6 mode constraints: func slow: nunatak_fw_func_slow.sdc has "source /opt/signoff/sdc.tcl"' "$TEMPORARY/check.txt" ||
+    missed+=("a func slow SDC that sources the sign-off helper")
+if [ "$status" -ne 0 ] && [ ${#missed[@]} -eq 0 ]; then
+    echo "check_views.sh failed on the 3 planted views, as it must"
     exit 0
 fi
-echo "check_views.sh did not fail on a func fast view without verdict_valid"
+[ "$status" -eq 0 ] && echo "check_views.sh passed the planted views"
+for case in "${missed[@]}"; do
+    echo "check_views.sh did not fail on $case"
+done
 exit 1

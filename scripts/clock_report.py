@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Insertion delay and skew of each clock at its registers, and utilization.
 
-For clk, reg_clk and tap_tck, at the slow and fast corners: the count of
+For clk, reg_clk and tap_tck, at the slow, typical and fast corners: the count of
 register clock pins, the earliest, mean and latest arrival (insertion
 delay, midway between early and late, as the port budgets take it) and
 the skew (latest less earliest). Utilization is the standard-cell area
@@ -20,6 +20,7 @@ SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_LIB = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
 LIBRARIES = {
     "slow": [f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib", f"{SRAM_LIB}/{SRAM}_slow_1p08V_125C.lib"],
+    "typ": [f"{PLATFORM}/lib/sg13g2_stdcell_typ_1p20V_25C.lib", f"{SRAM_LIB}/{SRAM}_typ_1p20V_25C.lib"],
     "fast": [f"{PLATFORM}/lib/sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM_LIB}/{SRAM}_fast_1p32V_m55C.lib"],
 }
 CLOCKS = ["clk", "reg_clk", "tap_tck"]
@@ -71,10 +72,10 @@ def session_script(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Insertion delay and skew per clock at the slow and fast corners, and utilization.")
+    parser = argparse.ArgumentParser(description="Insertion delay and skew per clock at the slow, typical and fast corners, and utilization.")
     parser.add_argument("database", help="OpenROAD database after the clock tree")
     parser.add_argument("--mode", default="func", help="constraints/MODE.sdc (default func)")
-    parser.add_argument("--spef", nargs=2, metavar=("SLOW", "FAST"), help="extracted parasitics; else placement estimates")
+    parser.add_argument("--spef", nargs=3, metavar=("SLOW", "TYP", "FAST"), help="extracted parasitics; else placement estimates")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.database):
