@@ -47,15 +47,25 @@ check-views: views
 FINAL = $(FLOW_RESULTS)/6_final
 OWN = $(BUILD)/signoff/own
 SIGNOFF_JOBS = 6
-OWN_CHECKS = chain_report scan_shift xcheck sram_clock_lead hold_buffers clock_report views views_fail
-own_chain_report = python3 scripts/chain_report.py $(FINAL).odb
+OWN_CHECKS = chain_report scan_shift bist_netlist xcheck sram_clock_lead hold_buffers clock_report views views_fail
+own_chain_report = python3 scripts/chain_report.py $(FINAL).odb --output runs/chain_report.txt
 own_scan_shift = bash scripts/scan_shift.sh --netlist $(FINAL).v --report runs/chain_report.txt --out $(OWN)/scan
+own_bist_netlist = bash scripts/bist_netlist.sh --netlist $(FINAL).v --out $(OWN)/bist
 own_xcheck = bash scripts/xcheck.sh --netlist $(FINAL).v --out $(OWN)/xcheck
 own_sram_clock_lead = python3 scripts/sram_clock_offset.py $(FINAL).odb --spef $(FLOW_VIEWS)/nunatak_fw_slow.spef $(FLOW_VIEWS)/nunatak_fw_fast.spef --report $(OWN)/sram_clock_lead.txt
 own_hold_buffers = python3 scripts/hold_buffers.py $(FINAL).odb
-own_clock_report = python3 scripts/clock_report.py $(FINAL).odb --spef $(FLOW_VIEWS)/nunatak_fw_slow.spef $(FLOW_VIEWS)/nunatak_fw_fast.spef
+own_clock_report = python3 scripts/clock_report.py $(FINAL).odb --spef $(FLOW_VIEWS)/nunatak_fw_slow.spef $(FLOW_VIEWS)/nunatak_fw_typ.spef $(FLOW_VIEWS)/nunatak_fw_fast.spef
 own_views = bash scripts/check_views.sh --views $(FLOW_VIEWS) --out $(OWN)/views
 own_views_fail = bash scripts/check_views_fails.sh --views $(FLOW_VIEWS)
+
+# FINAL-NETLIST TESTS
+.PHONY: chain-report test-final
+chain-report: flow-final
+	$(own_chain_report)
+
+test-final: chain-report flow-final
+	$(own_scan_shift)
+	$(own_bist_netlist)
 
 define own_check
 if $(own_$(1)) > $(OWN)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; echo "$$verdict  $(1): $$(tail -n 1 $(OWN)/$(1).log)";

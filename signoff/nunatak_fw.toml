@@ -121,3 +121,21 @@ build = "openroad -exit -no_splash tests/cases/scan_broken_si.tcl"
 command = "bash scripts/scan_shift.sh"
 says = "7 passed, 1 failed"
 needs = ["build/flow/results/ihp-sg13g2/nunatak_fw/base/3_6_scan_stitch.odb"]
+
+[[fault]]
+name = "bist_expect_good"
+patch = "tests/cases/bist_expect_good.patch"
+command = "bash scripts/bist_netlist.sh"
+says = "2 passed, 1 failed"
+needs = ["build/flow/results/ihp-sg13g2/nunatak_fw/base/6_final.v"]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing views must equal those that make views
+# writes from the final database.
+[[rebuilt]]
+committed = "views/nunatak_fw.lef"
+built = "build/flow/results/ihp-sg13g2/nunatak_fw/$variant/views/nunatak_fw.lef"
+
+[[rebuilt]]
+committed = "views/nunatak_fw_*.lib"
+built = "build/flow/results/ihp-sg13g2/nunatak_fw/$variant/views/nunatak_fw_*.lib"
