@@ -19,31 +19,47 @@ Hand-off views
    * - GDS
      - Final layout with the SRAM macros and fill
    * - LEF
-     - Abstract with pins, supply taps and obstructions
+     - Abstract with pins, their antenna gate and diffusion areas, supply
+       taps and obstructions
    * - Liberty
-     - One timing view per mode (func, shift, capture, bist) and corner
+     - One timing view per mode (func, shift, capture, bist) at the slow,
+       typical and fast corners
    * - Netlist
      - Final Verilog netlist with scan chains and lockup latches
    * - SPEF
-     - Extracted parasitics per corner
+     - Extracted parasitics at the slow, typical and fast corners
    * - SDC
-     - Constraints per mode, as used at sign-off
+     - Constraints per mode and corner, plain SDC that sources no other
+       file
    * - Test description
-     - Scan chains, TAP instructions, BIST procedure and the SRAM pin
-       pattern, with the chain report of the scan stage
+     - Scan chains, TAP registers, BIST procedure and the SRAM pin
+       pattern, with the chain report of the final database
 
-The views are built by ``make views`` from the final database, into the
-``views`` folder beside it. The SPEF of each corner comes from the kit's
-nominal extraction rules, with the capacitance taken 1.12 times at the slow
-corner and 0.88 times at the fast corner, as at sign-off. Each Liberty view
-is timed on the SPEF of its own corner. It leaves out the SDC's input
-driver and the on-chip variation derates, which the chip top applies
-itself. The LEF obstructs Metal1 to TopMetal1 over the block, so the chip
-routes over it on TopMetal2 only, and gives VDD and VSS as the TopMetal1
-taps on the north and south edges. The mode SDCs source the sign-off
-command's ``sdc.tcl``, which gives the mean clock arrival that the port
-budgets count from. At the RTL freeze the die is 2,876.64 um by 1,917.72 um
-(run P19), with the supply taps that the power grid stage lists.
+``make views`` builds them from the final database into the ``views``
+folder beside it, and ``make check-views`` reads each one back. The LEF
+and the Liberty views are also committed in the repository's ``views``
+folder, and sign-off compares them with the ones that the final database
+gives. The SPEF of each corner comes from the kit's nominal extraction
+rules, with the capacitance taken 1.12 times at the slow corner, 1.0 times
+at typical and 0.88 times at the fast corner, as at sign-off. Each Liberty
+view is timed on the SPEF of its own corner, in a session with only that
+corner loaded. It leaves out the SDC's input driver and the on-chip
+variation derates, which the chip top applies itself.
+
+The port budgets count from the mean clock arrival at the block's
+registers. Each hand-off SDC therefore gives its port delays against the
+clock pin of the register nearest that mean (``-reference_pin``), which
+differs by corner, so there is one SDC per mode and corner. The sign-off
+constraints compute the same arrival at run time and are not handed off.
+
+The LEF's antenna areas are those of the cell pins and diodes that each
+port net reaches, on the pin's layer. The LEF gives no partial metal area,
+so a chip check does not count the block's own wire on a port net. 82 of
+the south-edge Metal2 pins climb to Metal3 or Metal4 inside the block
+before they reach a gate.
+
+At the RTL freeze the die is 2,876.64 um by 1,917.72 um (run P19), with
+the supply taps listed under Supply.
 
 Ports
 -----
@@ -115,10 +131,10 @@ clocks in functional operation.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at the registers, from the clock pin,
-with the extracted parasitics of the final database of run L2 (the
-database that run F9 signed off), as ``scripts/clock_report.py`` measures
-it. Each arrival is the mean of its early and late values.
+The table gives the clock arrival at the registers, from the clock pin, on
+the final database of run L2 (the database that run F9 signed off) with
+the SPEF views of each corner, as ``scripts/clock_report.py`` measures it.
+Each arrival is the mean of its early and late values.
 
 .. list-table::
    :header-rows: 1
@@ -134,45 +150,66 @@ it. Each arrival is the mean of its early and late values.
    * - clk
      - slow
      - 7,381
-     - 3.304
-     - 3.634
-     - 4.110
-     - 0.806
+     - 3.278
+     - 3.606
+     - 4.036
+     - 0.758
+   * - clk
+     - typ
+     - 7,381
+     - 2.103
+     - 2.313
+     - 2.672
+     - 0.569
    * - clk
      - fast
      - 7,381
-     - 1.385
-     - 1.518
-     - 1.739
-     - 0.355
+     - 1.450
+     - 1.591
+     - 1.900
+     - 0.450
    * - reg_clk
      - slow
      - 88
-     - 3.938
-     - 3.950
-     - 4.007
-     - 0.070
+     - 3.936
+     - 3.948
+     - 4.005
+     - 0.069
+   * - reg_clk
+     - typ
+     - 88
+     - 2.461
+     - 2.469
+     - 2.500
+     - 0.039
    * - reg_clk
      - fast
      - 88
-     - 1.625
-     - 1.631
-     - 1.662
-     - 0.037
+     - 1.645
+     - 1.652
+     - 1.680
+     - 0.035
    * - tap_tck
      - slow
      - 61
-     - 0.924
-     - 0.941
-     - 1.017
+     - 0.922
+     - 0.939
+     - 1.015
      - 0.093
    * - tap_tck
+     - typ
+     - 61
+     - 0.585
+     - 0.593
+     - 0.645
+     - 0.060
+   * - tap_tck
      - fast
      - 61
-     - 0.379
      - 0.388
-     - 0.424
-     - 0.046
+     - 0.397
+     - 0.431
+     - 0.043
 
 The clk tree is late by design. A delay chain at the root of the register
 tree keeps the sixteen SRAM clocks 1.0 to 1.2 ns ahead of the registers at
@@ -185,8 +222,8 @@ registers, not against the clock pin. The port budgets above count from
 that mean, and the Liberty views carry it in their clock-to-output and
 setup arcs (clock to ``verdict_valid`` 4.53 ns at slow and 1.95 ns at
 fast, run L2). A chip register that talks to the key or verdict link sees
-the block's pin as a sink with about 3.6 ns of insertion delay at slow and
-1.5 ns at fast. The chip either delivers ``clk`` to the block that much
+the block's pin as a sink with about 3.6 ns of insertion delay at slow,
+2.3 ns at typical and 1.6 ns at fast. The chip either delivers ``clk`` to the block that much
 earlier than to its own registers, or leaves the difference in the link's
 budget.
 
