@@ -50,9 +50,9 @@ $(eval $(call flow_stamp,global_route,flow/scripts/global_route.tcl $(FLOW_COMMO
 $(eval $(call flow_stamp,global_route_repair,flow/scripts/global_route_repair.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route.hash))
 $(eval $(call flow_stamp,detail_route,flow/scripts/detail_route.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/global_route_repair.hash))
 $(eval $(call flow_stamp,antenna,flow/scripts/antenna.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl flow/scripts/judge.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/detail_route.hash))
-$(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/antenna.hash))
-$(eval $(call flow_stamp,close,flow/scripts/eco_close.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
-$(eval $(call flow_stamp,lead,flow/scripts/eco_lead.tcl flow/scripts/eco_close.tcl flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl scripts/sram_clock_offset.tcl scripts/sram_clock_offset.py $(FLOW_COMMON),$(FLOW_STAMPS)/close.hash))
+$(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/antenna.hash))
+$(eval $(call flow_stamp,close,flow/scripts/eco_close.tcl flow/scripts/eco_round.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
+$(eval $(call flow_stamp,lead,flow/scripts/eco_lead.tcl flow/scripts/eco_round.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl scripts/sram_clock_offset.tcl scripts/sram_clock_offset.py $(FLOW_COMMON),$(FLOW_STAMPS)/close.hash))
 $(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/lead.hash))
 $(eval $(call flow_stamp,views,flow/scripts/write_views.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/finish.hash))
 

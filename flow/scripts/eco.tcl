@@ -1,19 +1,11 @@
 # ECO ON THE ROUTED DATABASE
-# Repair after detailed routing and the antenna diodes, on extracted wires:
-# setup by sizing on the extraction, buffers after weak drivers on
-# violating paths, ties and diodes beside their pins, registers on upper
-# clock tree nets moved to leaf buffers, electrical limits, hold, then the
-# router's markers. Only new, resized and moved cells move,
-# and only the nets whose pins changed or moved are routed again; every
-# other wire stays as the router left it.
-#
 # The repair estimates the nets that it changes from placement, and those
 # estimates were optimistic: E4's single round read -0.185 ns after its
 # repair and -0.450 ns on the new wires, and a buffer that it put into the
 # meter's select tree cost all 615 meter endpoints 0.19 ns (TNS -8.7 to
 # -104.5). The stage therefore works in rounds, each a session of its own
-# that starts from the previous round's extraction and is measured on its
-# own extraction.
+# (eco_round.tcl) that starts from the previous round's extraction and is
+# measured on its own extraction.
 #
 # A round is kept if the worst setup slack is not more than 20 ps worse and
 # the count of slew misses not higher, and if the total negative slack is
@@ -30,39 +22,7 @@
 # second round starts from that round's extraction.
 set rounds 2
 
-proc run_session {script environment} {
-  foreach {name value} $environment {
-    set ::env($name) $value
-  }
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(PROJECT_ROOT)/flow/scripts/$script >@ stdout 2>@ stderr
-}
-
-# Extracts a database (extract_spef.tcl, in a session of its own) and
-# measures it; returns setup slack, total negative slack, slew misses and
-# capacitance misses, functional constraints, slow corner.
-proc measure {database tag} {
-  run_session extract_spef.tcl [list EXTRACT_DB $database EXTRACT_TAG $tag]
-  file delete $::env(RESULTS_DIR)/$tag.figures
-  run_session eco_round.tcl [list ECO_ROLE measure ECO_DB $database ECO_SPEF $tag]
-  set stream [open $::env(RESULTS_DIR)/$tag.figures]
-  set figures [string trim [read $stream]]
-  close $stream
-  if {[llength $figures] != 4} {
-    error "no figures read from $tag.figures"
-  }
-  foreach value $figures {
-    if {![string is double -strict $value]} {
-      error "unreadable figure '$value' in $tag.figures"
-    }
-  }
-  return $figures
-}
-
-proc describe {figures} {
-  lassign $figures wns tns slews caps
-  format "setup %.3f ns, TNS %.1f ns, %d slew and %d capacitance misses" $wns $tns $slews $caps
-}
+source $::env(PROJECT_ROOT)/flow/scripts/eco_steps.tcl
 
 set current 5_3_antenna.odb
 set current_tag 5_4_eco_round0

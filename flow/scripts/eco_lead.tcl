@@ -26,16 +26,13 @@
 # database and measures it with the project's offset script; if the lead is
 # still outside the window, the two sessions run once more on that result.
 # The lead takes setup time from the paths into the SRAMs, so where setup,
-# slew or capacitance misses follow, a repair session (role repair) sizes
-# on the extraction as the ECO rounds do and repairs hold. The result is kept if the lead is met
-# at both corners and setup has no negative slack, with no slew or
-# capacitance miss, no router marker and no net over the antenna ratio;
-# otherwise the closing stage's result passes unchanged.
-#
-# Roles: the stage itself (no ECO_LEAD_ROLE), ECO_LEAD_ROLE=choose, apply
-# and repair.
+# slew or capacitance misses follow, a repair session (role repair) repairs
+# on the extraction as the ECO rounds do. The result is kept if the lead is
+# met at both corners and setup has no negative slack, with no slew or
+# capacitance miss, no router marker and no net over the antenna ratio.
+# Otherwise the closing stage's result passes unchanged.
 
-set scripts $::env(PROJECT_ROOT)/flow/scripts
+source $::env(PROJECT_ROOT)/flow/scripts/eco_steps.tcl
 
 # Chain cells, by short name.
 set cells {
@@ -51,18 +48,8 @@ set lead_target 1.12
 set lead_window {1.05 1.18}
 set fast_floor 0.47
 
-# The procedure loader of the closing stage.
-set stream [open $scripts/eco_close.tcl]
-set text [read $stream]
-close $stream
-if {![regexp {\nproc source_procs \{path names\} \{\n.*?\n\}\n} $text definition]} {
-  error "no procedure source_procs in eco_close.tcl"
-}
-eval $definition
-
 # STAGE
 if {![info exists ::env(ECO_LEAD_ROLE)]} {
-  source_procs $scripts/eco.tcl {run_session measure describe}
   set results $::env(RESULTS_DIR)
   set reports $::env(REPORTS_DIR)
 
@@ -90,21 +77,6 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
       }
     }
     error "the SRAM clock lead of $database was not measured"
-  }
-  proc marker_count {report} {
-    if {![file exists $report]} {
-      error "no router report $report"
-    }
-    regexp -all -line {^violation type:} [exec cat $report]
-  }
-  proc antenna_count {database} {
-    set stream [open $::env(RESULTS_DIR)/$database.antenna]
-    set count [string trim [read $stream]]
-    close $stream
-    if {![string is integer -strict $count]} {
-      error "no antenna count read from $database.antenna"
-    }
-    return $count
   }
 
   set input 5_5_close.odb
@@ -139,7 +111,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     set tag 5_6_lead_repair
     file delete $results/$tag.odb
     run_session eco_lead.tcl [list ECO_LEAD_ROLE repair ECO_DB $current ECO_SPEF $current_tag \
-      ECO_ROUND lead ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt]
+      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt]
     set current $tag.odb
     set current_tag $tag
     set figures [measure $current $tag]
@@ -161,14 +133,11 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
 }
 
 # SESSIONS
-source $scripts/stage.tcl
-source $scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 set ::clock_tree_built 1
 open_stage $::env(ECO_DB) func
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set db [ord::get_db]
-set sram_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 
 proc port_net {port} {
   [[ord::get_db_block] findBTerm $port] getNet
@@ -182,21 +151,20 @@ proc master_of {short} {
   return $master
 }
 
-# Builds a chain of cells from a net, named PREFIX_0, PREFIX_1 and so on,
-# each at the given location; returns the chain's output net.
+# Builds a chain of cells from a net, named PREFIX_ and a free index, each
+# at the given location, and returns the chain's output net.
 proc build_chain {input shorts prefix location} {
   set block [ord::get_db_block]
-  set index 0
   foreach short $shorts {
-    set inst [odb::dbInst_create $block [master_of $short] ${prefix}_$index]
+    set name [new_name $prefix _clk]
+    set inst [odb::dbInst_create $block [master_of $short] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${prefix}_${index}_clk]
+    set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     set input $output
-    incr index
   }
   return $input
 }
@@ -363,7 +331,7 @@ proc find_launches {} {
   set launches [dict create]
   foreach cell [get_cells -hierarchical *] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} continue
+    if {![is_sram $inst]} continue
     set macro [$inst getName]
     set inputs {}
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -576,119 +544,18 @@ if {$::env(ECO_LEAD_ROLE) eq "choose"} {
 }
 
 # EDIT AND ROUTE
-# As in the closing stage: the SRAMs are plain cells with Metal4 blocked
-# over them while the changed nets are routed globally; only new, resized
-# and moved cells move; the nets whose pins changed, or that reach such a
-# cell, lose their wires and are routed again with the router's full
-# iteration schedule; nets over the antenna ratio get diodes.
-source_procs $scripts/eco_round.tcl {net_pins inst_state read_extraction size_on_extraction}
-
-proc begin_edit {} {
-  global block sram_master macro_blockages masters pins_before
-  set macro_blockages [block_metal4_over_macros]
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [inst_state $inst]
-  }
-  set pins_before [net_pins]
-  $sram_master setType CORE
-  global_route -start_incremental
-}
-
-proc finish_edit {label} {
-  global block sram_master macro_blockages masters pins_before
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [inst_state $inst]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      incr changed
-    }
-  }
-  $sram_master setType BLOCK
-  detailed_placement
-  $sram_master setType CORE
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  set pins_after [net_pins]
-  set rerouted 0
-  dict for {name pins} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-      set moved 0
-      foreach pin $pins {
-        set inst_name [lindex [split $pin /] 0]
-        if {[dict get $masters $inst_name] ne [inst_state [$block findInst $inst_name]]} {
-          set moved 1
-          break
-        }
-      }
-      if {!$moved} continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+# The nets that an edit changed are routed again with the router's full
+# iteration schedule, as in the closing stage.
+proc finish_edit {label edit} {
+  set changed [legalize_edit $edit]
+  set congestion_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_congestion.rpt
+  set rerouted [reroute_edit $edit $congestion_report]
   puts "$label: $changed new, resized or moved cells, $rerouted nets routed again"
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_congestion.rpt
-  unblock_metal4 $macro_blockages
-  $sram_master setType BLOCK
-  check_placement -verbose
-  global_connect
-
-  set route_options [list -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1]
   set drc_report $::env(REPORTS_DIR)/$::env(ECO_DRC)
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  if {[catch {detailed_route -output_drc $drc_report {*}$route_options} message]} {
-    write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
-    error "detailed route stopped: $message"
-  }
-  puts "$label detailed route: [regexp -all -line {^violation type:} [exec cat $drc_report]] markers"
-  global_connect
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set violations [check_antennas]
-    puts "$label, diode pass $pass: $violations nets over the antenna ratio"
-    if {$violations == 0} break
-    set macro_blockages [block_metal4_over_macros]
-    $sram_master setType CORE
-    repair_antennas sg13g2_antennanp -iterations 2 -diode_only -allow_congestion -ratio_margin 10
-    $sram_master setType BLOCK
-    unblock_metal4 $macro_blockages
-    foreach point [$block getAccessPoints] {
-      odb::dbAccessPoint_destroy $point
-    }
-    if {[catch {detailed_route -output_drc $drc_report {*}$route_options} message]} {
-      write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
-      error "detailed route after the diodes stopped: $message"
-    }
-    global_connect
-  }
-  set antenna_nets [check_antennas]
-  check_placement -verbose
-  lassign [placed_area] cell_count cell_area macro_area
-  puts [format "%s: %d cells, %.0f um2 of standard cells, %d nets over the antenna ratio" \
-    $label $cell_count $cell_area $antenna_nets]
-  set stream [open $::env(RESULTS_DIR)/$::env(ECO_OUT).antenna w]
-  puts $stream $antenna_nets
-  close $stream
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  set route_options {-droute_end_iter 64 -drc_report_iter_step 8}
+  set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
+  puts "$label detailed route: [route_detailed $drc_report $route_options $unfinished] markers"
+  write_edit $label $::env(ECO_OUT) [repair_antenna_diodes $label $drc_report $route_options $unfinished]
 }
 
 proc shift_gap {label} {
@@ -700,27 +567,19 @@ proc shift_gap {label} {
 }
 
 # REPAIR
-# Sizing on the extraction as in the ECO rounds, then hold as there: scan
-# enable and BIST enable free in func, then the shift constraints with the
-# exceptions that shift does not set taken off.
+# Sizing on the extraction, stronger weak drivers, the electrical repair and
+# hold, as in the ECO rounds.
 if {$::env(ECO_LEAD_ROLE) eq "repair"} {
   read_extraction
-  report_mode "Lead ECO repair input, func"
-  report_limits "Lead ECO repair input"
-  begin_edit
-  size_on_extraction
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-  foreach {launch capture} {clk reg_clk reg_clk clk} {
-    unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
-    unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
-  }
-  read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-  report_mode "Lead ECO repair, shift (estimates on the changed nets)"
-  finish_edit "Lead ECO repair"
+  set label "Lead ECO repair"
+  report_mode "$label input, func"
+  report_electrical "$label input" 10
+  set edit [begin_edit]
+  size_on_extraction $label
+  strengthen_weak_drivers $label lead_drive 100
+  repair_electrical $label lead_headroom 10
+  repair_hold 0.02 2 "" [list report_step "$label, hold"]
+  finish_edit $label $edit
   exit
 }
 
@@ -731,7 +590,7 @@ if {$::env(ECO_LEAD_ROLE) ne "apply"} {
 source $::env(RESULTS_DIR)/$::env(ECO_CHOICE)
 estimate_parasitics -placement
 shift_gap "Lead ECO input"
-begin_edit
+set edit [begin_edit]
 puts "Lead ECO: [remove_branch_delays] delay buffers taken out of the SRAM branch root"
 foreach port {clk reg_clk} {
   set_root_chain $port $root_chain
@@ -742,6 +601,6 @@ foreach {macro choice} $trims {
   set_trim $macro $shorts $size
   puts "Lead ECO: trim {$shorts} and sg13g2_buf_$size on the clock of $macro"
 }
-finish_edit "Lead ECO"
+finish_edit "Lead ECO" $edit
 estimate_parasitics -placement
 shift_gap "Lead ECO result"

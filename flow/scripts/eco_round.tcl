@@ -1,25 +1,18 @@
-# ONE ECO ROUND ON A ROUTED DATABASE
-# Run by the ECO stage (eco.tcl) in a session of its own, in one of two roles:
-#   ECO_ROLE=measure  reads RESULTS_DIR/ECO_DB with the SPEF files
-#                     ECO_SPEF_slow.spef and _fast.spef, and writes the
-#                     functional setup slack, its total negative slack and the
-#                     counts of slew and capacitance misses at the slow corner
-#                     to ECO_SPEF.figures
-#   ECO_ROLE=repair   reads the same, repairs, legalizes the new and changed
-#                     cells, routes the changed nets again and writes ECO_OUT
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_steps.tcl
 set ::clock_tree_built 1
 open_stage $::env(ECO_DB) func
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
-set block [ord::get_db_block]
 
+# MEASURE
+# The figures that the ECO stages compare go to ECO_SPEF.figures.
 if {$::env(ECO_ROLE) eq "measure"} {
   report_mode "ECO, $::env(ECO_SPEF), func"
-  report_limits "ECO, $::env(ECO_SPEF)"
+  report_electrical "ECO, $::env(ECO_SPEF)" 10
   report_checks -path_delay max -corner slow -group_path_count 5 -format end
   report_checks -path_delay max -corner slow -fields {fanout cap slew}
   set stream [open $::env(RESULTS_DIR)/$::env(ECO_SPEF).figures w]
@@ -32,75 +25,16 @@ if {$::env(ECO_ROLE) ne "repair"} {
   error "unknown ECO_ROLE $::env(ECO_ROLE)"
 }
 
-set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+# REPAIR
 # Nets that the repair changes lose their extracted values. Without a source
 # for estimates they carried no wire at all (EST-0027), and E2's repair
 # reported +0.025 ns where the new wires gave -0.15 ns. They take the
-# placement estimate, while every other net keeps its extraction; the next
+# placement estimate, while every other net keeps its extraction. The next
 # round then sees their extraction.
+set label "ECO round $::env(ECO_ROUND)"
 est::set_parasitics_src placement
-report_mode "ECO round $::env(ECO_ROUND), routed, func"
-report_limits "ECO round $::env(ECO_ROUND), routed"
-
-# MACROS AS CELLS
-# As in the global route stage: the SRAMs are plain cells with Metal4 blocked
-# over them while the changed nets are routed globally, and blocks again for
-# legalization and detailed routing.
-set macro_blockages [block_metal4_over_macros]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-# The pins of every net before the repair, to find the nets it changes.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [inst_state $inst]
-}
-set pins_before [net_pins]
-
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-  }
-  return [list $x $y]
-}
-# A place for a cell that serves a pin: beside a cell's pin, or below a
-# macro's pin edge (every SRAM pin lies on its bottom edge) by ten
-# micrometres, which clears the halo; legalization then finds the site.
-proc place_beside {inst iterm} {
-  lassign [pin_xy $iterm] x y
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    set y [expr {$y - [ord::microns_to_dbu 10.0]}]
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-proc distance {a b} {
-  lassign $a xa ya
-  lassign $b xb yb
-  expr {abs($xa - $xb) + abs($ya - $yb)}
-}
+report_mode "$label, routed, func"
+report_electrical "$label, routed" 15
 
 # LOCAL TIES
 # The floorplan shares a tie among eight pins in pin or bit order, and the
@@ -146,7 +80,7 @@ proc local_ties {} {
     set group {}
     foreach load $loads {
       set first [lindex $group 0]
-      set limit [expr {[[[[lindex $load 2] getInst] getMaster] isBlock] ? 4 : 8}]
+      set limit [expr {[is_sram [[lindex $load 2] getInst]] ? 4 : 8}]
       if {$group ne {} && [llength $group] < $limit &&
           [distance [lrange $first 0 1] [lrange $load 0 1]] <= $reach} {
         lappend group $load
@@ -167,8 +101,9 @@ proc local_ties {} {
     place_beside $tie [lindex [lindex $groups 0] 0 2]
     incr moved
     foreach group [lrange $groups 1 end] {
-      set name "eco_r$::env(ECO_ROUND)_tie_[incr added]"
+      set name [new_name eco_r$::env(ECO_ROUND)_tie]
       set new_tie [odb::dbInst_create $block $master $name]
+      incr added
       set new_net [odb::dbNet_create $block "${name}_net"]
       [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
       foreach load $group {
@@ -247,7 +182,7 @@ proc rehang_clock_sinks {} {
     if {$buffers eq {} || $sinks eq {}} continue
     foreach sink $sinks {
       # The SRAMs' clock pins are set apart by the tree's own branch (DR-8).
-      if {[[[$sink getInst] getMaster] isBlock]} continue
+      if {[is_sram [$sink getInst]]} continue
       set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
       if {$pin eq "NULL"} {
         error "no timing pin for [[$sink getInst] getName]/[[$sink getMTerm] getName]"
@@ -278,350 +213,33 @@ proc rehang_clock_sinks {} {
   puts "ECO: $moved clock pins moved to leaf buffers"
 }
 
-# DIODES OUT OF THE REPAIR
-# Timing counts a diode as a load, so nets with diodes broke the fanout limit
-# of eight, and the electrical repair split them with small buffers that
-# took far loads: in the first run of this stage (E7), fanout40147
-# (sg13g2_buf_1) drove 0.67 pF once routed, with 2.88 ns of delay, and setup
-# fell from -0.525 to -1.184 ns. Diodes are therefore taken off their nets
-# while the repair runs, and each goes back to the net of the gate that it
-# stands beside, on whichever side of a new buffer that gate now is.
-proc detach_diodes {} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    set diode_pin [$inst findITerm A]
-    set net [$diode_pin getNet]
-    if {$net eq "NULL"} continue
-    set xy [pin_xy $diode_pin]
-    set gate ""
-    set best_distance 1e18
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-      set d [distance $xy [pin_xy $iterm]]
-      if {$d < $best_distance} {
-        set gate $iterm
-        set best_distance $d
-      }
-    }
-    # A diode whose net has no gate left stays where it is.
-    if {$gate eq ""} {
-      puts "ECO: diode [$inst getName] on [$net getName] has no gate and stays on its net"
-      continue
-    }
-    $diode_pin disconnect
-    lappend detached $diode_pin $gate
-  }
-  return $detached
-}
-proc attach_diodes {detached} {
-  foreach {diode_pin gate} $detached {
-    set net [$gate getNet]
-    if {$net eq "NULL"} {
-      error "the gate [[$gate getInst] getName] of a diode has lost its net"
-    }
-    $diode_pin connect $net
-  }
-  puts "ECO: [expr {[llength $detached] / 2}] diodes taken off for the repair and put back"
-}
 
-# SETUP REPAIR BY SIZING, ON THE EXTRACTION
-# The resizer keeps a net's extracted values while only the cells on it
-# change size, since the wire stays, but it takes the placement estimate for
-# a net whose pins it swaps, splits or moves. In E9 the repair swapped pins
-# on the worst path, read the estimate there and reported -0.052 ns for the
-# block, while the path, once routed, was as slow as before (-0.455 ns).
-# A probe on E9's database (record of the ECO rounds) read -0.455 ns, then
-# -0.173 ns after sizing alone, equal on estimates and on the extraction read
-# again. The setup repair therefore sizes only, on the extraction, and reads
-# the extraction again after each pass so that the next pass starts from it.
-proc read_extraction {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
-  }
-  # Reading a SPEF changes the resizer's parasitics source, and the
-  # electrical repair then builds its trees from global routes, which stopped
-  # it with RSZ-0074 on a net whose driver the sizing had changed (first try
-  # of E10). The placement estimate stays the source for changed nets.
-  est::set_parasitics_src placement
-}
-proc size_on_extraction {} {
-  # The setup pass sees func only, so it would resize the hold cells that
-  # shift needs. In E2 it took the delay cell off scan_in[7] and the shift
-  # pass put one back, 0.3 ns past the func bound.
-  set hold_cells [get_cells -quiet hold*]
-  set_dont_touch $hold_cells
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set wns [sta::worst_slack -max -corner slow]
-    set tns [sta::total_negative_slack -max -corner slow]
-    # Buffer removal needs a wire tree for the nets around the buffer, which
-    # the extracted nets do not have: it stopped the repair with GRT-0703.
-    repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 10 \
-      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-    read_extraction
-    report_mode "ECO round $::env(ECO_ROUND), sizing pass $pass on the extraction"
-    if {[sta::worst_slack -max -corner slow] < $wns + 0.005 &&
-        [sta::total_negative_slack -max -corner slow] < 0.99 * $tns} {
-      break
-    }
-  }
-  unset_dont_touch $hold_cells
-}
-
-# BUFFERS AFTER WEAK DRIVERS
-# Sizing ends where a gate has no larger size: after it, on E9's database,
-# the worst path ran through a sg13g2_nand4_1 into 44 fF (0.82 ns of slew)
-# and a sg13g2_nand3_1 into 58 fF (0.80 ns), and F4's worst path through a
-# sg13g2_xnor2_1 into 151 fF (1.95 ns). Each such gate with more than
-# 0.45 ns of output slew at slow, on a path with less than 0.1 ns of slack,
-# gets a buffer beside its output that drives the net's wire, so that the
-# gate drives only the buffer's input. The margin of 0.1 ns is what the
-# route took from a path in E10: its worst path once routed, through a
-# sg13g2_nand4_1 into 100 fF (1.88 ns of slew), got no buffer in the round
-# and read -0.083 ns. The net keeps its name and loads; a short net joins the
-# gate to the buffer. Buffers and inverters are left to the sizing, clock
-# nets and macro pins to the tree and the floorplan.
-proc buffer_weak_drivers {limit} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set drivers [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max 0.1] {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew <= 0.45} continue
-      set name [get_full_name $pin]
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} continue
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
-        dict set drivers $name $slew
-      }
-    }
-  }
-  set ordered [lsort -real -decreasing -stride 2 -index 1 $drivers]
-  set added 0
-  foreach {name slew} $ordered {
-    if {$added >= $limit} break
-    set iterm [$block findITerm $name]
-    set net [$iterm getNet]
-    set master [$db findMaster [expr {$slew > 1.2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
-    incr added
-    buffer_after $iterm $master "eco_r$::env(ECO_ROUND)_drive_$added"
-    puts [format "ECO: %s on %s (%.3f ns at slow) drives %s" [$master getName] $name $slew [$net getName]]
-  }
-  puts "ECO: $added buffers after weak drivers on paths with less than 0.1 ns of slack"
-}
-
-# A buffer beside a driver's output takes over the driver's net; the driver
-# drives the buffer alone through a new short net.
-proc buffer_after {iterm master name} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  if {$buffer eq "NULL"} {
-    error "no buffer $name could be made"
-  }
-  set short_net [odb::dbNet_create $block "${name}_net"]
-  $iterm disconnect
-  $iterm connect $short_net
-  [$buffer findITerm A] connect $short_net
-  [$buffer findITerm X] connect $net
-  place_beside $buffer $iterm
-}
-
-# SRAM INPUTS OVER THE SLEW LIMIT
-# The SRAMs' inputs allow 0.595 ns of slew at slow and 0.476 ns at typical.
-# The electrical repair left such pins over it: in E10's result A_DIN[62] of
-# connection bank 0 stood at 0.688 ns at slow behind a sg13g2_nor2_1 and
-# 31 fF, and both A_REN pins of that bank at 0.664 ns; a probe that ran the
-# repair again on that database reported them at the limit and left them as
-# they were. Every SRAM input other than the clock with more than 0.50 ns at
-# slow (F4's typical miss, 0.4771 ns, read 0.621 ns at slow, so the slow
-# limit binds) gets a stronger drive: a buffer is sized up one step, any
-# other gate gets a sg13g2_buf_4 beside its output. Tie cells are left to
-# the local ties.
-proc drive_sram_inputs {} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  set drivers [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "NULL"} continue
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew <= 0.50} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $slew
-    }
-  }
-  set sized 0
-  set added 0
-  dict for {name slew} $drivers {
-    set driver [$block findITerm $name]
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {$master_name in {sg13g2_tiehi sg13g2_tielo}} continue
-    if {[dict exists $steps $master_name]} {
-      $inst swapMaster [$db findMaster [dict get $steps $master_name]]
-      incr sized
-    } elseif {$master_name ne "sg13g2_buf_16"} {
-      buffer_after $driver [$db findMaster sg13g2_buf_4] "eco_r$::env(ECO_ROUND)_sram_[incr added]"
-    }
-    puts [format "ECO: SRAM input behind %s (%s, %.3f ns at slow)" $name $master_name $slew]
-  }
-  puts "ECO: $sized SRAM input drivers sized up, $added buffered"
-}
-
-# REPAIR
-$sram_master setType CORE
-global_route -start_incremental
-size_on_extraction
-buffer_weak_drivers 300
-report_mode "ECO round $::env(ECO_ROUND), buffered, func (estimates on the changed nets)"
+# REPAIR STEPS
+set edit [begin_edit]
+size_on_extraction $label
+strengthen_weak_drivers $label eco_r$::env(ECO_ROUND)_drive 300
+report_mode "$label, drivers, func (estimates on the changed nets)"
 local_ties
 diodes_beside_gates
 rehang_clock_sinks
-set detached_diodes [detach_diodes]
+buffer_sram_inputs $label eco_r$::env(ECO_ROUND)_sram 0.50
+
 # The margins stand for the gap between the placement estimate of a new or
 # changed net and its routed wire: in E9 the repair with margins of 5% left
 # 24 pins over the slew limit at slow once routed, the scan enable of
 # connection bank 3's read registers at 2.716 ns against 2.507, and SRAM data
 # inputs at 0.686 ns against 0.595.
-#
-# Scan enable and BIST enable are free for the repair, as for hold: held by
-# case analysis, their nets are constant and the repair passes them by. In
-# E10 the scan enable net36133 (sg13g2_buf_1, 0.42 pF, 540 um) left four
-# scan-enable pins at 2.75 ns against 2.507; a probe on E10's database
-# repaired it to 0.53 ns with the enables free, and not with them held.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_mbist.u_bist_en_buf/X]
-repair_design -slew_margin 15 -cap_margin 15
-drive_sram_inputs
-attach_diodes $detached_diodes
-report_mode "ECO round $::env(ECO_ROUND), repaired, scan and BIST enables free"
-# Hold as in the earlier stages: scan enable and BIST enable free, then the
-# shift constraints with the exceptions that shift does not set taken off.
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-foreach {launch capture} {clk reg_clk reg_clk clk} {
-  unset_path_exceptions -from [get_clocks $launch] -to [get_clocks $capture]
-  unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-report_mode "ECO round $::env(ECO_ROUND), repaired, shift"
+repair_electrical $label eco_r$::env(ECO_ROUND)_headroom 15
+report_mode "$label, repaired, scan and BIST enables free"
+repair_hold 0.02 2 "" [list report_step "$label, hold"]
 
-# LEGALIZATION
-# Every cell that the repair left as it was is locked, so only new, resized
-# and moved cells move.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [inst_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
-  }
-}
-$sram_master setType BLOCK
-detailed_placement
-$sram_master setType CORE
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# REROUTE
-# A net whose pins changed, or that reaches a cell that was resized, moved or
-# flipped, loses its wires and is routed again.
-set pins_after [net_pins]
-set rerouted 0
-dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    set moved 0
-    foreach pin $pins {
-      set inst_name [lindex [split $pin /] 0]
-      if {[dict get $masters $inst_name] ne [inst_state [$block findInst $inst_name]]} {
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} continue
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO round $::env(ECO_ROUND): $changed new, resized or moved cells, $rerouted nets rerouted"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_round$::env(ECO_ROUND)_congestion.rpt
-unblock_metal4 $macro_blockages
-$sram_master setType BLOCK
-check_placement -verbose
-global_connect
-
-# DETAILED ROUTE
-# Stored access points are removed for the reason given in the detailed route
-# stage. The router reroutes the changed nets and works on the markers that
-# the earlier stages left.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
+# LEGALIZATION AND ROUTE
+set changed [legalize_edit $edit]
+set rerouted [reroute_edit $edit $::env(REPORTS_DIR)/5_4_eco_round$::env(ECO_ROUND)_congestion.rpt]
+puts "$label: $changed new, resized or moved cells, $rerouted nets rerouted"
 set drc_report $::env(REPORTS_DIR)/5_4_eco_round$::env(ECO_ROUND)_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 12 \
-    -drc_report_iter_step 4 -verbose 1} message]} {
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
-  error "detailed route stopped: $message"
-}
-puts "ECO round $::env(ECO_ROUND) detailed route: [regexp -all -line {^violation type:} [exec cat $drc_report]] markers"
-global_connect
-
-# ANTENNAS
-# A rerouted net can break the ratio again. Those nets get diodes as in the
-# antenna stage, and the router runs once more. The diodes' own reroute can
-# leave a net over the ratio (E9: 15 nets, then 1; E10: 23, then 2), so a
-# second diode pass follows while any net is over it.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set violations [check_antennas]
-  puts "ECO round $::env(ECO_ROUND), diode pass $pass: $violations nets over the antenna ratio"
-  if {$violations == 0} break
-  set macro_blockages [block_metal4_over_macros]
-  $sram_master setType CORE
-  # In E9 one net was still over the ratio after one iteration, and F4 read
-  # it at 207.86 against 200: two iterations, with a margin of 10% so that
-  # nets just under the ratio take a diode too.
-  repair_antennas sg13g2_antennanp -iterations 2 -diode_only -allow_congestion -ratio_margin 10
-  $sram_master setType BLOCK
-  unblock_metal4 $macro_blockages
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 12 \
-      -drc_report_iter_step 4 -verbose 1} message]} {
-    write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
-    error "detailed route after the diodes stopped: $message"
-  }
-  global_connect
-  puts "ECO round $::env(ECO_ROUND) after diode pass $pass: [regexp -all -line {^violation type:} [exec cat $drc_report]] markers, [check_antennas] nets over the antenna ratio"
-}
-check_placement -verbose
-lassign [placed_area] cell_count cell_area macro_area
-puts [format "ECO round %s: %d cells, %.0f um2 of standard cells" $::env(ECO_ROUND) $cell_count $cell_area]
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+set route_options {-droute_end_iter 12 -drc_report_iter_step 4}
+set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
+puts "$label detailed route: [route_detailed $drc_report $route_options $unfinished] markers"
+set antenna_nets [repair_antenna_diodes $label $drc_report $route_options $unfinished]
+write_edit $label $::env(ECO_OUT) $antenna_nets
