@@ -9,26 +9,25 @@ It accepts one key every two cycles of its 117.5 MHz core clock (58.75 M
 keys/s). It is built flat in IHP SG13G2 as one level, `nunatak_fw`, with
 sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Placed layout: the logic field between two columns of four SRAM tiles](runs/placed.png)
-
 ![Final layout after fill, run L2's database](runs/routed.png)
 
-The sign-off command passes the block: run F9 ends in **SIGNOFF PASS**
-with 30 checks passing and no pending row (`signoff run
-signoff/nunatak_fw.toml -D variant=l2`, a variant holding copies of the
-final database, DEF, netlist and GDS that `make flow-final` wrote after
-L2; figures in `runs/signoff.csv`, record in `runs/eco_lead.rst`). The
-specification's SRAM clock lead (DR-8), which sign-off does not judge, is
-met on every SRAM by the project's own check on the same database (table
-below).
+Sign-off run F9 ends in **SIGNOFF PASS** with 30 checks passing and no
+pending row, but F9 was an incremental build: its database was built stage
+by stage over many commits and at more than one thread count, and judged
+in a variant holding copies of it (`signoff run signoff/nunatak_fw.toml
+-D variant=l2`; figures in `runs/signoff.csv`, record in
+`runs/eco_lead.rst`). The sign-off of record is a clean `make signoff`,
+which rebuilds every stage from an empty build folder at one commit, runs
+the command on that database and then the project's own scripts. No such
+run has completed yet, so the block is not yet signed off. The figures
+below are F9's and those of the own scripts on L2's database.
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
-clock lead set on the extraction, fill, GDS and the hand-off views. The
-final database of F9 comes from R13's routed database, A4's antenna
-diodes, E11's two ECO rounds, E13's closing round and L2's lead stage
-(records in `runs/eco_rounds.rst`, `runs/eco_extraction.rst`,
-`runs/eco_close.rst` and `runs/eco_lead.rst`).
+clock lead set on the extraction, fill, GDS and the hand-off views. Every
+stage runs with ten threads (`FLOW_CORES` in `flow/flow.mk`, which the
+command line cannot override), since a run repeats exactly only at a fixed
+thread count.
 
 ## Targets and results
 
@@ -44,10 +43,10 @@ diodes, E11's two ECO rounds, E13's closing round and L2's lead stage
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | met with extracted parasitics: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast (E13 before the lead stage: 0.474 to 0.851 and 0.208 to 0.365) | `scripts/sram_clock_offset.py --spef`, run L2's database with the lead stage's own extraction |
 | Insertion delay and skew per clock, utilization (reported) | slow corner, mean and skew at the registers: clk 3.634 ns, 0.806 ns (7,381 pins); reg_clk 3.950 ns, 0.070 ns; tap_tck 0.941 ns, 0.093 ns; fast: clk 1.518 ns, 0.355 ns. Utilization 63.6% with the macros | `scripts/clock_report.py --spef`, run L2's database with the lead stage's own extraction |
 | Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F9; run I1 |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run P23 |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt` from L2's final database |
 | Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run L2's database |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run L2's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them) | `signoff`, run F9 |
+| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them); over the TAP on the final netlist all sixteen pass with good SRAMs, and with one fault planted in macro 11 exactly that macro fails (893 TCK and 5,247 clk cycles) | `signoff`, run F9; `scripts/bist_netlist.sh` on L2's netlist |
 
 Checks that pass in run F9: all 30 that apply (lock, design, size,
 structure, placement, antenna, grid, coverage, equiv, bench, macros,
@@ -73,13 +72,14 @@ which must fail. Other targets:
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
 | `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-lead`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), the SRAM clock lead (delay chains at the register roots and a trim chain for each SRAM's clock, chosen on the extraction, then sizing and hold repair; kept only if the lead is met and setup, slew, routing and antennas are clean), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
-| `make runs/chain_report.txt` | the chain report of the stitched database |
+| `make chain-report` | `runs/chain_report.txt` from the final database: each chain's length and shift order, and each lockup latch with its position and neighbours |
+| `make test-final` | the exit simulations on the final netlist: scan shift through every chain, and March C- BIST over the TAP on good SRAMs and with one planted fault (`scripts/bist_netlist.sh`) |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `scripts/sram_clock_offset.py`, `scripts/clock_report.py`, `scripts/hold_buffers.py` | SRAM clock lead against the launching registers; insertion delay and skew per clock and utilization (fails where a clock has no built tree); hold-buffer share of the cell area |
-| `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract, SPEF per corner, a Liberty view per mode and corner, and the mode SDCs |
-| `make check-views` | reads the views back: files, LEF pins, each Liberty view's pins and arcs (fast clock-to-output under 0.9 of slow), netlist with each SPEF, each mode SDC; then the same check on a planted bad view, which must fail |
+| `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract with pin antenna areas, SPEF at the slow, typical and fast corners, a Liberty view and a standalone SDC per mode and corner; the LEF and Liberty views are also committed in `views/` |
+| `make check-views` | reads the views back: files, LEF pins and antenna areas, each Liberty view's pins and arcs, netlist with each SPEF, each SDC in a session that sources nothing; then three planted bad views, each of which must fail |
 | `make flow-timing` | placed timing of the four modes |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the sign-off of record: builds every stage and the views, runs `signoff run` on the base variant's final database and, beside it, the own scripts on that database, its netlist and the views' SPEF (chain report, scan shift, netlist BIST, four-state check, SRAM clock lead, hold-buffer share, clock report, views and their planted failures); prints one line each and fails when any fails |
 
 `build/` should be a link to a folder outside the checkout (for example
 under `/var/cache`). A stage is redone when the content of its inputs
@@ -115,23 +115,20 @@ named in the commit.
 
 ## Open items
 
+- No clean `make signoff` has completed. Clean run C1 started from an
+  empty build folder and had reached the ECO stage when this README was
+  written. The ECO stages' shared steps, their 10% electrical headroom and
+  the stronger weak drivers were run on copies of L2's inputs only, not yet
+  in a whole build or under the sign-off command.
+- The LEF gives each pin's antenna gate and diffusion areas but no partial
+  metal area, so the chip's antenna check does not count the block's own
+  wire on a port net.
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
   placement estimate, so the buffers after weak drivers are judged only
   once routed. The ECO runs two rounds (E11) and the closing ECO one more
   (E13). Their rule for keeping a round (TNS at most twice as large where
   the worst slack gains 50 ps) was written after E9 had been measured.
-- During the ECO's repair the SRAMs' master is typed as a core cell, so
-  every test there that tells an SRAM by `isBlock` does not hold: the ECO
-  round's SRAM-input step found no SRAM (E10, E11), and its clock-sink
-  move and local ties use the same test (E11's log shows no SRAM clock
-  pin moved; the ties' grouping of SRAM pins was not checked). The
-  closing ECO tells an SRAM by its master's name.
-- `flow/scripts/eco_close.tcl` repeats the ECO round's hold repair,
-  legalization, reroute and diode passes, and takes its other procedures
-  from the round's script by evaluating only their definitions. Changing
-  the round's script reruns the ECO stage (about 100 minutes), so sharing
-  those steps waits for its next change.
 - The floorplan shares ties in pin and bit order, and the placer leaves
   135 of 700 ties more than 500 um from their nearest pin (A2's database;
   already so after global placement). The ECO moves them beside their pins
@@ -160,11 +157,6 @@ named in the commit.
   Metal3 in its channel is full and Metal4 is blocked over the macros.
   The lead costs the SRAM input paths their time: F9's worst setup path
   (+0.055 ns) ends at an SRAM input.
-- The lead stage's legalization, reroute, route and diode steps are a
-  third copy of those of the ECO round and the closing ECO. The closing
-  ECO's buffers beside SRAM inputs are named from 1 in every run, so that
-  step stops on a database that already has them (L1, which ran the
-  closing ECO's repair session on its own result).
 - Register-tree nets such as `clknet_6_3_0_clk_regs` serve capture
   registers in two channels of one column and are guided around the
   macro between them (2,189 um for a 641 um span). The ECOs move
@@ -177,18 +169,18 @@ named in the commit.
   the supply straps are counted (review finding R3-1). Global routing has
   no overflow after the tie cells were shared, but narrower register read
   and write paths to the banks would leave margin.
-- The hold-repair steps of the clock-tree, global-route and repair stages
-  repeat each other and belong in one procedure, as do the routing-layer
-  settings of the global route, its repair and the ECO round. Moving them
-  into the shared stage procedures reruns every stage, so it waits for
-  the next change upstream.
+- The routing-layer settings of the global route, its repair, the
+  detailed route and the antenna stage are still written out in each
+  script, while the ECO stages share theirs.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement. The reserve stage on the merge and meter side is the
   planned fallback.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
-  At the gateway's 29.8 Mpps at least half of the slots are idle, so this is
-  a limit of the synthetic full-rate stream only. It is not fixed.
+  The integration notes (Known limits) give the exact condition on the
+  offered load under which ageing is guaranteed. At the gateway's 29.8 Mpps
+  at least half of the slots are idle, so this is a limit of the synthetic
+  full-rate stream only. It is not fixed.
 - Mutant survivor 3 (`fw_verdict_out`, push stuck at 1 for the FIFO slot
   past the last valid entry) changes `verdict_data` only while
   `verdict_valid` is low. The bench does not yet check `verdict_data` while
