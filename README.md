@@ -118,8 +118,13 @@ named in the commit.
 - No clean `make signoff` has completed. Clean run C1 started from an
   empty build folder and had reached the ECO stage when this README was
   written. The ECO stages' shared steps, their 10% electrical headroom and
-  the stronger weak drivers were run on copies of L2's inputs only, not yet
-  in a whole build or under the sign-off command.
+  the stronger weak drivers were run on copies of L2's inputs only (T1 to
+  T4 in `runs/eco_shared_steps.rst`), not yet in a whole build or under
+  the sign-off command.
+- The closing ECO's launching-register step (Q slew from 0.3 to 0.45 ns
+  on paths under 0.1 ns) sized no register in T3 or on L2's database,
+  since the weak-driver step takes registers over 0.45 ns. Whether it
+  still earns its place is open.
 - The LEF gives each pin's antenna gate and diffusion areas but no partial
   metal area, so the chip's antenna check does not count the block's own
   wire on a port net.
