@@ -84,9 +84,10 @@ C1: clean rebuild
 C1 is ``make signoff`` from a fresh clone with ``build/`` linked to an
 empty folder, at ten threads. It was started as ``make flow-antenna`` at
 commit ae0c667, since the ECO scripts were still being changed, and went
-on as ``make signoff`` at commit 77ad343 once the antenna stage had ended.
+on as ``make signoff`` at commit 6ef472c once the antenna stage had ended.
 No input of the stages up to the antenna stage differs between the two
-commits (the flow's content stamps). Stage times, from the end of one
+commits (the flow's content stamps), and the ECO stage's inputs were
+final at the first commit that had them, 77ad343. Stage times, from the end of one
 stage's database to the end of the next:
 
 ================================  ========
@@ -101,10 +102,20 @@ clock tree                        11:48
 global route                      45:17
 global route repair               32:07
 detailed route                    79:49
+antenna diodes                    61:04
 ================================  ========
 
 The detailed route shared the machine with the stage tests above and took
 longer than R13's. The clock tree, global route and global route repair
 stages printed the same figures as the base variant's last build, for
 example ``Global route repair, func constraints: setup -0.267 ns (TNS
--50.128), hold 0.181 ns at slow, 0.050 ns at fast``.
+-50.128), hold 0.181 ns at slow, 0.050 ns at fast``. The antenna stage
+also ended as A4 did::
+
+    Antenna round 2: 82 router markers
+    Antenna stage, func: setup -0.525 ns (TNS -9.623), hold 0.070 ns at slow, -0.002 ns at fast
+    Antenna stage: 73 pins over the slew limit, 4 over the capacitance limit
+
+The ECO stage, which followed, is the first stage with the new shared
+steps. The rest of C1 (ECO, closing ECO, lead, fill, views, the command and
+the own scripts) is not in this record.
