@@ -19,8 +19,8 @@ Hand-off views
    * - GDS
      - Final layout with the SRAM macros and fill
    * - LEF
-     - Abstract with pins, their antenna gate and diffusion areas, supply
-       taps and obstructions
+     - Abstract with pins, their antenna gate, diffusion and partial
+       metal and cut areas, supply taps and obstructions
    * - Liberty
      - One timing view per mode (func, shift, capture, bist) at the slow,
        typical and fast corners
@@ -52,11 +52,16 @@ clock pin of the register nearest that mean (``-reference_pin``), which
 differs by corner, so there is one SDC per mode and corner. The sign-off
 constraints compute the same arrival at run time and are not handed off.
 
-The LEF's antenna areas are those of the cell pins and diodes that each
-port net reaches, on the pin's layer. The LEF gives no partial metal area,
-so a chip check does not count the block's own wire on a port net. 82 of
-the south-edge Metal2 pins climb to Metal3 or Metal4 inside the block
-before they reach a gate.
+The LEF's gate and diffusion areas are those of the cell pins and diodes
+that each port net reaches, on the pin's layer. Every signal pin also
+states the block's own wire on its net, as a partial metal area for each
+routing layer and a partial cut area for each cut layer that the net uses,
+read from the routed database. A chip check adds these to the wire that the
+chip connects to the pin. We count the whole port net on each layer, not
+only the part between the pin and its first gate, and overlapping shapes
+in full, which is conservative for the chip's check. 82 of the south-edge
+Metal2 pins climb to Metal3 or Metal4 inside the block before they reach a
+gate, and they state partial metal areas on those layers as well.
 
 At the RTL freeze the die is 2,876.64 um by 1,917.72 um (run P19), with
 the supply taps listed under Supply.

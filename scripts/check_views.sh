@@ -5,7 +5,7 @@ set -u
 VIEWS=build/flow/results/ihp-sg13g2/nunatak_fw/base/views
 OUT=build/views_check
 MINUTES=10
-ITEMS=6
+ITEMS=7
 MODES=(func shift capture bist)
 CORNERS=(slow typ fast)
 
@@ -29,7 +29,7 @@ done
 cd "$(dirname "$0")/.." || fail "no checkout around $0"
 
 # TOOLS AND KIT
-for tool in openroad sta timeout; do
+for tool in openroad sta python3 timeout; do
     command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
@@ -426,6 +426,47 @@ print(f"VALUE {compared}")
 print("END")
 EOF
 
+cat > "$OUT/partial_metal.py" <<'EOF'
+import os
+import re
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+
+
+# OpenDB reads the partial areas of a LEF pin but has no accessor for them,
+# so the pin blocks are read as text.
+with open(os.environ["VIEWS"] + "/nunatak_fw.lef") as stream:
+    text = stream.read()
+problems = []
+checked = 0
+for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+    if not re.search(r"^\s+USE SIGNAL ;", body, re.M):
+        continue
+    layers = sorted(set(re.findall(r"^\s+LAYER (\S+) ;", body, re.M)))
+    areas = {}
+    for area, layer in re.findall(r"^\s+ANTENNAPARTIALMETALAREA (\S+) LAYER (\S+) ;", body, re.M):
+        areas[layer] = float(area)
+    if not layers:
+        problems.append(f"pin {name} has no shape")
+    for layer in layers:
+        if layer not in areas:
+            problems.append(f"pin {name} has no partial metal area on its pin layer {layer}")
+        elif areas[layer] <= 0:
+            problems.append(f"pin {name} states {areas[layer]} um2 of partial metal area on its pin layer {layer}")
+    checked += 1
+if checked == 0:
+    problems.append("no signal pin in nunatak_fw.lef")
+
+for problem in problems[:5]:
+    fail(problem)
+if len(problems) > 5:
+    fail(f"{len(problems) - 5} more partial metal faults")
+print(f"VALUE {checked}")
+print("END")
+EOF
+
 cat > "$OUT/constraints.tcl" <<'EOF'
 source $::env(COMMON)
 link_netlist
@@ -490,7 +531,7 @@ done
 report_item "1 files" "all ${#FILES[@]} views present and not empty in $VIEWS"
 
 # NETLIST PORTS
-# The slow session also writes the netlist's ports, which items 2 to 4
+# The slow session also writes the netlist's ports, which items 2, 3 and 5
 # compare against.
 declare -A NETLIST_PROBLEM NETLIST_UNLOADED
 for corner in "${CORNERS[@]}"; do
@@ -529,7 +570,15 @@ fi
 PIN_COUNT=$(awk '$1 == "VALUE" && $2 ~ /^[0-9]+$/ { print $2 }' "$OUT/antenna.log" 2>/dev/null)
 report_item "3 antenna areas" "${PIN_COUNT:-no} signal pins state, on their own layer, the gate and diffusion areas that their nets reach in the netlist"
 
-# 4 TIMING VIEWS
+# 4 PARTIAL METAL AREAS
+reasons=()
+env VIEWS="$VIEWS" timeout "${MINUTES}m" python3 "$OUT/partial_metal.py" > "$OUT/partial_metal.log" 2>&1
+reason=$(problem "$OUT/partial_metal.log" $?)
+[ -n "$reason" ] && reasons+=("$reason")
+PARTIAL_COUNT=$(awk '$1 == "VALUE" && $2 ~ /^[0-9]+$/ { print $2 }' "$OUT/partial_metal.log" 2>/dev/null)
+report_item "4 partial metal areas" "${PARTIAL_COUNT:-no} signal pins state a positive partial metal area on their own pin layer"
+
+# 5 TIMING VIEWS
 # A fast view written with the slow corner loaded as well carries nearly the
 # slow clock-to-output, within 1% of it at the chip-top load. The kit's fast
 # cells take about 0.42 of their slow delay and the fast extraction 0.79 of
@@ -561,16 +610,16 @@ else
         fi
     done
 fi
-report_item "4 timing views" "$((${#MODES[@]} * ${#CORNERS[@]})) views match the $PORT_COUNT ports and hold the key-link arcs, clock to verdict_valid fast/typ/slow in ns, fast below $FAST_LIMIT of slow: $(IFS=,; echo "${figures[*]}" | sed 's/,/, /g')"
+report_item "5 timing views" "$((${#MODES[@]} * ${#CORNERS[@]})) views match the $PORT_COUNT ports and hold the key-link arcs, clock to verdict_valid fast/typ/slow in ns, fast below $FAST_LIMIT of slow: $(IFS=,; echo "${figures[*]}" | sed 's/,/, /g')"
 
-# 5 NETLIST AND PARASITICS
+# 6 NETLIST AND PARASITICS
 reasons=()
 for corner in "${CORNERS[@]}"; do
     [ -n "${NETLIST_PROBLEM[$corner]}" ] && reasons+=("$corner: ${NETLIST_PROBLEM[$corner]}")
 done
-report_item "5 netlist and parasitics" "links at the ${CORNERS[*]} corners, and each SPEF annotates every net with a driver and a load (slow ${NETLIST_UNLOADED[slow]}, typ ${NETLIST_UNLOADED[typ]}, fast ${NETLIST_UNLOADED[fast]} drivers without a load left out)"
+report_item "6 netlist and parasitics" "links at the ${CORNERS[*]} corners, and each SPEF annotates every net with a driver and a load (slow ${NETLIST_UNLOADED[slow]}, typ ${NETLIST_UNLOADED[typ]}, fast ${NETLIST_UNLOADED[fast]} drivers without a load left out)"
 
-# 6 MODE CONSTRAINTS
+# 7 MODE CONSTRAINTS
 reasons=()
 for mode in "${MODES[@]}"; do
     for corner in "${CORNERS[@]}"; do
@@ -579,7 +628,7 @@ for mode in "${MODES[@]}"; do
         [ -n "$reason" ] && reasons+=("$mode $corner: $reason")
     done
 done
-report_item "6 mode constraints" "$((${#MODES[@]} * ${#CORNERS[@]})) SDCs read on the netlist without sign-off helpers, an error or a warning, with every port but the clocks and resets budgeted"
+report_item "7 mode constraints" "$((${#MODES[@]} * ${#CORNERS[@]})) SDCs read on the netlist without sign-off helpers, an error or a warning, with every port but the clocks and resets budgeted"
 
 echo "$PASSED passed, $FAILED failed"
 [ "$FAILED" -eq 0 ]

@@ -77,6 +77,81 @@ if {$::env(VIEW) eq "lef"} {
     dict set port_areas [$bterm getName] [list $layer [dict get $areas GATE] [dict get $areas DIFF]]
   }
 
+  # PORT WIRE AREAS
+  # The partial metal and cut areas take the whole port net on each layer,
+  # as the part up to the first gate is not traced. Every segment and via
+  # counts in full, also where shapes overlap.
+  set block [ord::get_db_block]
+  set micron2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
+  set wire_areas {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set wire [[$bterm getNet] getWire]
+    if {$wire eq "NULL"} {
+      error "pin [$bterm getName] has no routed wire"
+    }
+    set areas {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach box [$via getBoxes] {
+            dict incr areas [[$box getTechLayer] getName] [expr {[$box getDX] * [$box getDY]}]
+          }
+        } else {
+          dict incr areas [[$shape getTechLayer] getName] [expr {[$shape getDX] * [$shape getDY]}]
+        }
+      }
+    }
+
+    # dbWirePathItr leaves out the router's patches, and dbWireDecoder gives
+    # their offsets only through pointer arguments that Tcl cannot pass. The
+    # decoder gives each patch its layer, the wire's own operands (a RECT
+    # opcode, 14, and three more) give its size, and both must count the
+    # same patches.
+    set patch_layers {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_RECT} {
+        lappend patch_layers [[$decoder getLayer] getName]
+      }
+    }
+    set patch_sizes {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      if {([$wire getOpcode $index] & 31) == 14} {
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        lappend patch_sizes [expr {abs($x2 - $x1) * abs($y2 - $y1)}]
+      }
+    }
+    if {[llength $patch_sizes] != [llength $patch_layers]} {
+      error "pin [$bterm getName] has [llength $patch_layers] patches in its wire but [llength $patch_sizes] RECT opcodes"
+    }
+    foreach layer $patch_layers size $patch_sizes {
+      dict incr areas $layer $size
+    }
+    dict set wire_areas [$bterm getName] $areas
+  }
+
+  # LEF 5.8 wants the partial areas ahead of the diffusion area and the
+  # antenna model, metal before cut.
+  set area_layers {}
+  foreach type {ROUTING CUT} keyword {ANTENNAPARTIALMETALAREA ANTENNAPARTIALCUTAREA} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq $type} {
+        lappend area_layers $keyword [$layer getName]
+      }
+    }
+  }
+
   set lines [list "# $origin"]
   set pin {}
   foreach line [split [string trimright $abstract \n] \n] {
@@ -86,6 +161,12 @@ if {$::env(VIEW) eq "lef"} {
     lassign [dict get $port_areas $pin] layer gate diff
     if {$gate == 0 && $diff == 0} {
       error "pin $pin reaches no cell pin with antenna data"
+    }
+    foreach {keyword area_layer} $area_layers {
+      if {[dict exists $wire_areas $pin $area_layer]} {
+        set area [expr {[dict get $wire_areas $pin $area_layer] / $micron2}]
+        lappend lines [format "    %s %.4f LAYER %s ;" $keyword $area $area_layer]
+      }
     }
     if {$diff > 0} {
       lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]

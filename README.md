@@ -77,7 +77,7 @@ which must fail. Other targets:
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
 | `scripts/sram_clock_offset.py`, `scripts/clock_report.py`, `scripts/hold_buffers.py` | SRAM clock lead against the launching registers; insertion delay and skew per clock and utilization (fails where a clock has no built tree); hold-buffer share of the cell area |
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract with pin antenna areas, SPEF at the slow, typical and fast corners, a Liberty view and a standalone SDC per mode and corner; the LEF and Liberty views are also committed in `views/` |
-| `make check-views` | reads the views back: files, LEF pins and antenna areas, each Liberty view's pins and arcs, netlist with each SPEF, each SDC in a session that sources nothing; then three planted bad views, each of which must fail |
+| `make check-views` | reads the views back: files, LEF pins, antenna areas and partial metal areas, each Liberty view's pins and arcs, netlist with each SPEF, each SDC in a session that sources nothing; then four planted faults in the views, each of which must fail |
 | `make flow-timing` | placed timing of the four modes |
 | `make signoff` | the sign-off of record: builds every stage and the views, runs `signoff run` on the base variant's final database and, beside it, the own scripts on that database, its netlist and the views' SPEF (chain report, scan shift, netlist BIST, four-state check, SRAM clock lead, hold-buffer share, clock report, views and their planted failures); prints one line each and fails when any fails |
 
@@ -125,9 +125,6 @@ named in the commit.
   on paths under 0.1 ns) sized no register in T3 or on L2's database,
   since the weak-driver step takes registers over 0.45 ns. Whether it
   still earns its place is open.
-- The LEF gives each pin's antenna gate and diffusion areas but no partial
-  metal area, so the chip's antenna check does not count the block's own
-  wire on a port net.
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
   placement estimate, so the buffers after weak drivers are judged only
