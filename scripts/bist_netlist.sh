@@ -37,15 +37,11 @@ for run in "${RUNS[@]}"; do
 done
 
 # CELL MODELS
-# As in scripts/scan_shift.sh, cells come from the kit's Liberty through
-# Yosys and the clock gate from its own model, since the kit's Verilog cell
-# models do not work in Verilator. Every SRAM is the kit's array behind the
-# project's fault model.
+# Every SRAM is the kit's array behind the project's fault model.
 for tool in verilator yosys; do
     command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
-KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-LIBERTY="$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+source scripts/netlist_bench.sh || fail "missing scripts/netlist_bench.sh"
 MODELS=(
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     tb/sram_fault_model.sv
@@ -55,24 +51,11 @@ for file in "$LIBERTY" "${MODELS[@]}" "$NETLIST" tb/mbist_tap_tb.sv; do
     [ -f "$file" ] || fail "missing source: $file"
 done
 mkdir -p "$OUT"
-if ! yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $OUT/cells.v" > "$OUT/cells.log" 2>&1; then
-    fail "no cell models from $LIBERTY, see $OUT/cells.log"
-fi
-unmodelled=$(comm -23 \
-    <(grep -oE '^ *(sg13g2|RM_IHPSG13)_[A-Za-z0-9_]+ ' "$NETLIST" | tr -d ' ' | sort -u) \
-    <( (grep -hoE '^module [A-Za-z0-9_]+' "$OUT/cells.v" "${MODELS[@]}" | awk '{print $2}') | sort -u))
-[ -z "$unmodelled" ] || fail "no model for: $unmodelled"
+cell_models "$OUT" "$NETLIST" "${MODELS[@]}"
 
 # BUILD
 start=$(date +%s)
-if ! verilator --binary --timing --timescale 1ns/1ps -j "$JOBS" \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-        --x-initial unique --x-assign unique \
-        --top-module mbist_tap_tb --Mdir "$OUT/obj" -o mbist_tap \
-        "$OUT/cells.v" "${MODELS[@]}" "$NETLIST" tb/mbist_tap_tb.sv > "$OUT/build.log" 2>&1; then
-    grep -m 5 '%Error' "$OUT/build.log"
-    fail "BIST bench does not build, see $OUT/build.log"
-fi
+build_bench mbist_tap_tb "$OUT" mbist_tap "BIST bench" "${MODELS[@]}" "$NETLIST" tb/mbist_tap_tb.sv
 echo "built from $NETLIST in $(( $(date +%s) - start )) s"
 
 # RUNS

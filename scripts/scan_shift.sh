@@ -59,14 +59,7 @@ ARGUMENTS=$(awk -v chains="$CHAINS" '
     END { if (bad || rows != chains) exit 1 }' "$REPORT") || fail "chain report header does not give $CHAINS chains: $REPORT"
 
 # CELL MODELS
-# Cell functions come from the kit's Liberty through Yosys, as flops with
-# nonblocking updates. The kit's Verilog models cannot serve in Verilator:
-# their flops and latches leave reset only through RESET_B copies that a
-# $recrem check drives, and their UDP flops update within the clock edge, so
-# a flop behind a clock gate takes the bit its neighbour has just launched.
-# The clock gate, which Yosys leaves out, has a model of its own.
-KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-LIBERTY="$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+source scripts/netlist_bench.sh || fail "missing scripts/netlist_bench.sh"
 MODELS=(
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -76,24 +69,10 @@ for file in "$LIBERTY" "${MODELS[@]}" "$NETLIST" tb/scan_shift_tb.sv; do
     [ -f "$file" ] || fail "missing source: $file"
 done
 command -v yosys >/dev/null || fail "missing tool: yosys"
-if ! yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $OUT/cells.v" > "$OUT/cells.log" 2>&1; then
-    fail "no cell models from $LIBERTY, see $OUT/cells.log"
-fi
-unmodelled=$(comm -23 \
-    <(grep -oE '^ *(sg13g2|RM_IHPSG13)_[A-Za-z0-9_]+ ' "$NETLIST" | tr -d ' ' | sort -u) \
-    <( (grep -hoE '^module [A-Za-z0-9_]+' "$OUT/cells.v" "${MODELS[@]}" | awk '{print $2}') | sort -u))
-[ -z "$unmodelled" ] || fail "no model for: $unmodelled"
+cell_models "$OUT" "$NETLIST" "${MODELS[@]}"
 
 # BUILD
-# Initial values are random, since shift must not depend on them.
-if ! verilator --binary --timing --timescale 1ns/1ps -j "$JOBS" \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-        --x-initial unique --x-assign unique \
-        --top-module scan_shift_tb --Mdir "$OUT/obj" -o scan_shift \
-        "$OUT/cells.v" "${MODELS[@]}" "$NETLIST" tb/scan_shift_tb.sv > "$OUT/build.log" 2>&1; then
-    grep -m 5 '%Error' "$OUT/build.log"
-    fail "scan shift bench does not build, see $OUT/build.log"
-fi
+build_bench scan_shift_tb "$OUT" scan_shift "scan shift bench" "${MODELS[@]}" "$NETLIST" tb/scan_shift_tb.sv
 
 # RUN
 LOG="$OUT/scan_shift.log"

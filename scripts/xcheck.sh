@@ -50,7 +50,7 @@ done
 # The kit models are read in functional form. Timing checks stay off, so the
 # cells' delayed inputs follow their pins.
 mkdir -p "$OUT"
-if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$OUT/xcheck_$KIND.vvp" \
+if ! iverilog -g2012 -DFUNCTIONAL -I tb -s xcheck_tb -o "$OUT/xcheck_$KIND.vvp" \
         "${MODELS[@]}" "${DESIGN[@]}" tb/xcheck_tb.sv > "$OUT/build_$KIND.log" 2>&1; then
     grep -m 5 -i 'error' "$OUT/build_$KIND.log"
     fail "the four-state bench does not build, see $OUT/build_$KIND.log"

@@ -14,58 +14,10 @@ module mbist_tap_tb;
   localparam int  SWEEP_LIMIT = 2000;                // clk cycles for an init sweep
   localparam real RUN_LIMIT_NS = 100000.0;           // done must be seen within 100 us
 
-  // DUT PORTS
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
-  logic         key_valid = 1'b0;
-  logic [143:0] key_data = '0;
-  logic         key_ready;
-  logic         verdict_valid;
-  logic [23:0]  verdict_data;
-  logic         verdict_ready = 1'b1;
-  logic         reg_clk = 1'b0;
-  logic         reg_rst_n = 1'b1;
-  logic         reg_req = 1'b0;
-  logic         reg_write = 1'b0;
-  logic [15:0]  reg_addr = '0;
-  logic [31:0]  reg_wdata = '0;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-  logic         tap_tck = 1'b0;
-  logic         tap_trst_n = 1'b1;
-  logic         tap_tms = 1'b1;
-  logic         tap_tdi = 1'b0;
-  logic         tap_tdo;
-  logic         scan_en = 1'b0;
-  logic [7:0]   scan_in = '0;
-  logic [7:0]   scan_out;
+  `include "nunatak_fw_dut.svh"
 
-  nunatak_fw dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .key_valid     (key_valid),
-    .key_data      (key_data),
-    .key_ready     (key_ready),
-    .verdict_valid (verdict_valid),
-    .verdict_data  (verdict_data),
-    .verdict_ready (verdict_ready),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .tap_tck       (tap_tck),
-    .tap_trst_n    (tap_trst_n),
-    .tap_tms       (tap_tms),
-    .tap_tdi       (tap_tdi),
-    .tap_tdo       (tap_tdo),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  initial
+    rest_inputs(1'b1);
 
   // CLOCKS
   // The three clocks start at unrelated phases, as they are asynchronous.
@@ -126,16 +78,6 @@ module mbist_tap_tb;
   endfunction
 
   // TAP ACCESS
-  // TMS and TDI change on the falling edge of TCK. TDO, which changes on the
-  // falling edge too, is taken at the next rising edge.
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge tap_tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tap_tck);
-    tdo = tap_tdo;
-  endtask
-
   task automatic tap_move(input logic tms);
     logic tdo;
     tap_step(tms, 1'b0, tdo);

@@ -78,63 +78,11 @@ module nunatak_fw_tb;
     return r[175:144];
   endfunction
 
-  // DUT PORTS
-  logic         clk;
-  logic         rst_n;
-  logic         key_valid;
-  logic [143:0] key_data;
-  logic         key_ready;
-  logic         verdict_valid;
-  logic [23:0]  verdict_data;
-  logic         verdict_ready;
-  logic         reg_clk;
-  logic         reg_rst_n;
-  logic         reg_req;
-  logic         reg_write;
-  logic [15:0]  reg_addr;
-  logic [31:0]  reg_wdata;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-  logic         tap_tck;
-  logic         tap_trst_n;
-  logic         tap_tms;
-  logic         tap_tdi;
-  logic         tap_tdo;
-  logic         scan_en;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
-
-  nunatak_fw dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .key_valid     (key_valid),
-    .key_data      (key_data),
-    .key_ready     (key_ready),
-    .verdict_valid (verdict_valid),
-    .verdict_data  (verdict_data),
-    .verdict_ready (verdict_ready),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .tap_tck       (tap_tck),
-    .tap_trst_n    (tap_trst_n),
-    .tap_tms       (tap_tms),
-    .tap_tdi       (tap_tdi),
-    .tap_tdo       (tap_tdo),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  `include "nunatak_fw_dut.svh"
 
   // BENCH STATE
   record_t program_memory [RECORDS];
   string   test_name;
-  real     clk_period;
   int      errors;
   longint  cycle;                                    // clk edges since time zero
 
@@ -206,42 +154,7 @@ module nunatak_fw_tb;
     end
   endtask
 
-  // CLOCKS
-  // The three clocks start at unrelated offsets so that no edges line up.
-  initial begin
-    clk = 1'b0;
-    clk_period = 8.51;
-    void'($value$plusargs("period_ns=%f", clk_period));
-    #0.37;
-    forever begin
-      clk = 1'b1;
-      #(clk_period / 2.0);
-      clk = 1'b0;
-      #(clk_period / 2.0);
-    end
-  end
-
-  initial begin
-    reg_clk = 1'b0;
-    #5.3;
-    forever begin
-      reg_clk = 1'b1;
-      #20.0;
-      reg_clk = 1'b0;
-      #20.0;
-    end
-  end
-
-  initial begin
-    tap_tck = 1'b0;
-    #11.9;
-    forever begin
-      tap_tck = 1'b1;
-      #25.0;
-      tap_tck = 1'b0;
-      #25.0;
-    end
-  end
+  `include "nunatak_fw_clocks.svh"
 
   // WATCHDOG
   initial begin
@@ -530,14 +443,6 @@ module nunatak_fw_tb;
   endtask
 
   // TAP ACCESS
-  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
-    @(negedge tap_tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tap_tck);
-    tdo = tap_tdo;
-  endtask
-
   // A step from a state other than Shift-IR or Shift-DR, where TDO drives 0
   task automatic tap_move(input bit tms);
     bit tdo;
@@ -656,9 +561,7 @@ module nunatak_fw_tb;
   endtask
 
   // RESETS
-  task automatic core_reset_pulse(input int cycles);
-    @(posedge clk);
-    #(clk_period * 0.3);
+  task automatic core_reset_enter();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     epoch++;
@@ -668,14 +571,24 @@ module nunatak_fw_tb;
     expect_epoch.delete();
     verdict_pending_seen = 1'b0;
     verdict_stalled = 1'b0;
-    repeat (cycles) @(posedge clk);
-    #(clk_period * 0.3);
+  endtask
+
+  task automatic core_reset_leave(input bit test_mode);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_cycle = cycle;
-    release_in_test_mode = 1'b0;
+    release_in_test_mode = test_mode;
     ready_since_release = 1'b0;
     verdict_valid_last = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    core_reset_enter();
+    repeat (cycles) @(posedge clk);
+    #(clk_period * 0.3);
+    core_reset_leave(1'b0);
   endtask
 
   task automatic core_reset_op(input record_t r);
@@ -718,22 +631,9 @@ module nunatak_fw_tb;
     if (cycle != target)
       fail($sformatf("test-mode reset placed %0d edges after the accept, expected %0d", cycle - 1 - last_accept,
                      count_of(r)));
-    rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    epoch++;
-    epoch_accepts = 0;
-    expect_record.delete();
-    expect_accept.delete();
-    expect_epoch.delete();
-    verdict_pending_seen = 1'b0;
-    verdict_stalled = 1'b0;
+    core_reset_enter();
     #(clk_period * 0.4);
-    rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    core_release_cycle = cycle;
-    release_in_test_mode = 1'b1;
-    ready_since_release = 1'b0;
-    verdict_valid_last = 1'b0;
+    core_reset_leave(1'b1);
     $display("%s: test-mode reset %0d edges after the accept at cycle %0d", test_name, count_of(r), last_accept);
   endtask
 
@@ -903,20 +803,7 @@ module nunatak_fw_tb;
     int index;
 
     // ports and bench state
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    tap_trst_n = 1'b1;
-    key_valid = 1'b0;
-    key_data = 144'd0;
-    verdict_ready = 1'b1;
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = 16'd0;
-    reg_wdata = 32'd0;
-    tap_tms = 1'b1;
-    tap_tdi = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 8'd0;
+    rest_inputs(1'b1);
     errors = 0;
     cycle = 0;
     epoch = 0;
@@ -1009,12 +896,7 @@ module nunatak_fw_tb;
       reg_rst_n = 1'b1;
       repeat (12) @(posedge clk);
       #(clk_period * 0.3);
-      rst_n = 1'b1;
-      core_in_reset = 1'b0;
-      core_release_cycle = cycle;
-      release_in_test_mode = 1'b0;
-      ready_since_release = 1'b0;
-      verdict_valid_last = 1'b0;
+      core_reset_leave(1'b0);
       repeat (4) @(posedge reg_clk);
     end
 

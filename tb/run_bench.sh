@@ -49,7 +49,7 @@ mkdir -p "$OUT"
 if ! verilator --binary --timing --timescale 1ns/1ps -j "$JOBS" \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-        --top-module nunatak_fw_tb --Mdir "$OUT/obj" -o bench \
+        -Itb --top-module nunatak_fw_tb --Mdir "$OUT/obj" -o bench \
         "${MODELS[@]}" rtl/*.sv tb/nunatak_fw_tb.sv > "$OUT/build.log" 2>&1; then
     grep -m 5 '%Error' "$OUT/build.log"
     echo "bench does not build, see $OUT/build.log"

@@ -2,7 +2,6 @@
 // Four-state testbench that flags any control output left unknown once its reset has acted.
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 8.51;
   localparam int  REG_TIMEOUT = 4000;                // reg_clk cycles for one access
   localparam int  MAX_REPORTS = 10;
 
@@ -20,92 +19,9 @@ module xcheck_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
-  // DUT PORTS
-  logic         clk;
-  logic         rst_n;
-  logic         key_valid;
-  logic [143:0] key_data;
-  logic         key_ready;
-  logic         verdict_valid;
-  logic [23:0]  verdict_data;
-  logic         verdict_ready;
-  logic         reg_clk;
-  logic         reg_rst_n;
-  logic         reg_req;
-  logic         reg_write;
-  logic [15:0]  reg_addr;
-  logic [31:0]  reg_wdata;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-  logic         tap_tck;
-  logic         tap_trst_n;
-  logic         tap_tms;
-  logic         tap_tdi;
-  logic         tap_tdo;
-  logic         scan_en;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
+  `include "nunatak_fw_dut.svh"
 
-  nunatak_fw dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .key_valid     (key_valid),
-    .key_data      (key_data),
-    .key_ready     (key_ready),
-    .verdict_valid (verdict_valid),
-    .verdict_data  (verdict_data),
-    .verdict_ready (verdict_ready),
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .tap_tck       (tap_tck),
-    .tap_trst_n    (tap_trst_n),
-    .tap_tms       (tap_tms),
-    .tap_tdi       (tap_tdi),
-    .tap_tdo       (tap_tdo),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
-  // CLOCKS
-  initial begin
-    clk = 1'b0;
-    #0.37;
-    forever begin
-      clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
-      clk = 1'b0;
-      #(CLK_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    reg_clk = 1'b0;
-    #5.3;
-    forever begin
-      reg_clk = 1'b1;
-      #20.0;
-      reg_clk = 1'b0;
-      #20.0;
-    end
-  end
-
-  initial begin
-    tap_tck = 1'b0;
-    #11.9;
-    forever begin
-      tap_tck = 1'b1;
-      #25.0;
-      tap_tck = 1'b0;
-      #25.0;
-    end
-  end
+  `include "nunatak_fw_clocks.svh"
 
   // OUTPUT CHECKS
   // A domain is judged from the first time its reset has been low across a
@@ -199,13 +115,13 @@ module xcheck_tb;
       if ((key_count / FLOWS) % 2 == 1)
         key = reversed(key);
       key[7:0] = key_count[7:0];
-      key_valid <= #(CLK_PERIOD * 0.15) 1'b1;
-      key_data <= #(CLK_PERIOD * 0.15) key;
+      key_valid <= #(clk_period * 0.15) 1'b1;
+      key_data <= #(clk_period * 0.15) key;
     end else begin
-      key_valid <= #(CLK_PERIOD * 0.15) 1'b0;
-      key_data <= #(CLK_PERIOD * 0.15) 'x;
+      key_valid <= #(clk_period * 0.15) 1'b0;
+      key_data <= #(clk_period * 0.15) 'x;
     end
-    verdict_ready <= #(CLK_PERIOD * 0.15) !(stall_verdicts && ($urandom % 4 != 0));
+    verdict_ready <= #(clk_period * 0.15) !(stall_verdicts && ($urandom % 4 != 0));
   end
 
   // A key waits at most through an init sweep and a full FIFO.
@@ -273,14 +189,6 @@ module xcheck_tb;
   endtask
 
   // TAP
-  task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
-    @(negedge tap_tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tap_tck);
-    tdo = tap_tdo;
-  endtask
-
   task automatic tap_moves(input int count, input bit tms);
     logic tdo;
     repeat (count) tap_step(tms, 1'b0, tdo);
@@ -361,7 +269,7 @@ module xcheck_tb;
     #7.0;
     reg_rst_n = 1'b1;
     repeat (4) @(posedge clk);
-    #(CLK_PERIOD * 0.3);
+    #(clk_period * 0.3);
     rst_n = 1'b1;
 
     // init sweep, then traffic with the default action set to track
@@ -401,10 +309,10 @@ module xcheck_tb;
       send_keys(40);
       begin
         repeat (30) @(posedge clk);
-        #(CLK_PERIOD * 0.3);
+        #(clk_period * 0.3);
         rst_n = 1'b0;
         repeat (3) @(posedge clk);
-        #(CLK_PERIOD * 0.3);
+        #(clk_period * 0.3);
         rst_n = 1'b1;
       end
     join
