@@ -1,4 +1,4 @@
-T1 to T4 and C1: shared ECO steps, and the first clean rebuild
+T1 to T4 and B1: shared ECO steps, and the first clean rebuild
 ==============================================================
 
 The three ECO stages (round, closing ECO, lead) had each kept their own
@@ -78,10 +78,10 @@ L2's database, which holds ``eco_close_sram_1`` to ``_31``, was given
 ``eco_close_sram_32`` and ``_33``), and any of these at the flow's ten
 threads or under the sign-off command.
 
-C1: clean rebuild
+B1: clean rebuild
 -----------------
 
-C1 is ``make signoff`` from a fresh clone with ``build/`` linked to an
+B1 is ``make signoff`` from a fresh clone with ``build/`` linked to an
 empty folder, at ten threads. It was started as ``make flow-antenna`` at
 commit ae0c667, since the ECO scripts were still being changed, and went
 on as ``make signoff`` at commit 6ef472c once the antenna stage had ended.
@@ -117,5 +117,5 @@ also ended as A4 did::
     Antenna stage: 73 pins over the slew limit, 4 over the capacitance limit
 
 The ECO stage, which followed, is the first stage with the new shared
-steps. The rest of C1 (ECO, closing ECO, lead, fill, views, the command and
+steps. The rest of B1 (ECO, closing ECO, lead, fill, views, the command and
 the own scripts) is not in this record.

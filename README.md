@@ -115,7 +115,7 @@ named in the commit.
 
 ## Open items
 
-- No clean `make signoff` has completed. Clean run C1 started from an
+- No clean `make signoff` has completed. Clean run B1 started from an
   empty build folder and had reached the ECO stage when this README was
   written. The ECO stages' shared steps, their 10% electrical headroom and
   the stronger weak drivers were run on copies of L2's inputs only (T1 to
