@@ -30,7 +30,9 @@
 # on the extraction as the ECO rounds do. The result is kept if the lead is
 # met at both corners and setup has no negative slack, with no slew or
 # capacitance miss, no router marker and no net over the antenna ratio.
-# Otherwise the closing stage's result passes unchanged.
+# Otherwise the closing stage's result passes unchanged. Nets that carry a
+# router marker in a session's input are routed anew in that session, with
+# fresh global routes kept off the SRAMs.
 
 source $::env(PROJECT_ROOT)/flow/scripts/eco_steps.tcl
 
@@ -79,13 +81,27 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     error "the SRAM clock lead of $database was not measured"
   }
 
+  # The router report that belongs to the input: the closing round's if the
+  # closing stage kept it, else that of the ECO round it passed on.
   set input 5_5_close.odb
+  set input_report ""
+  foreach {database report} {5_5_close_round.odb 5_5_close_drc.rpt 5_4_eco_round2.odb 5_4_eco_round2_drc.rpt
+      5_4_eco_round1.odb 5_4_eco_round1_drc.rpt} {
+    if {[file exists $results/$database] && ![catch {exec cmp -s $results/$database $results/$input}]} {
+      set input_report $report
+      break
+    }
+  }
+  if {$input_report eq ""} {
+    error "$input is none of the closing or ECO rounds' databases, so its router report is not known"
+  }
   set input_figures [measure $input 5_6_lead_input]
   set input_lead [lead_met $input 5_6_lead_input]
   puts "Lead ECO input: $input, [describe $input_figures], lead [expr {$input_lead ? {met} : {missed}}]"
 
   set current $input
   set current_tag 5_6_lead_input
+  set current_report $input_report
   set lead 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     set tag 5_6_lead_clock$pass
@@ -93,9 +109,10 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     run_session eco_lead.tcl [list ECO_LEAD_ROLE choose ECO_DB $current ECO_SPEF $current_tag \
       ECO_CHOICE $tag.choice]
     run_session eco_lead.tcl [list ECO_LEAD_ROLE apply ECO_DB $current ECO_CHOICE $tag.choice \
-      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt]
+      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $current_report]
     set current $tag.odb
     set current_tag $tag
+    set current_report ${tag}_drc.rpt
     set figures [measure $current $tag]
     set lead [lead_met $current $tag]
     set markers [marker_count $reports/${tag}_drc.rpt]
@@ -111,7 +128,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     set tag 5_6_lead_repair
     file delete $results/$tag.odb
     run_session eco_lead.tcl [list ECO_LEAD_ROLE repair ECO_DB $current ECO_SPEF $current_tag \
-      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt]
+      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $current_report]
     set current $tag.odb
     set current_tag $tag
     set figures [measure $current $tag]
@@ -543,14 +560,69 @@ if {$::env(ECO_LEAD_ROLE) eq "choose"} {
   exit
 }
 
+# MARKED NETS
+# The signal nets named in the input's router report.
+proc marker_nets {report} {
+  set stream [open $::env(REPORTS_DIR)/$report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {all sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {$name in {VDD VSS} || $name in $names} continue
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# A marked net's wire taken off and routed again on its old guides kept its
+# marker in run B1: the closing stage routed net35960 anew with the full
+# schedule and it still crossed from a Metal5 guide over an SRAM down to
+# Metal4 inside the macro's edge, onto the SRAM's VSS pin. Each marked net is
+# therefore reconnected, so that the incremental global route takes it up as
+# a changed net, and Metal5 is blocked over the SRAMs, as Metal4 already is,
+# while that global route runs. The blockages come off before the detailed
+# route. Returns the Metal5 blockages.
+proc block_metal5_over_srams {marked} {
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set blockages {}
+  if {![llength $marked]} {
+    return $blockages
+  }
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst]} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $blockages
+}
+proc reconnect_marked_nets {marked} {
+  set block [ord::get_db_block]
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # EDIT AND ROUTE
-# The nets that an edit changed are routed again with the router's full
-# iteration schedule, as in the closing stage.
-proc finish_edit {label edit} {
+# The nets that an edit changed and the marked nets are routed again with
+# the router's full iteration schedule, as in the closing stage.
+proc finish_edit {label edit marked blockages} {
   set changed [legalize_edit $edit]
   set congestion_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_congestion.rpt
-  set rerouted [reroute_edit $edit $congestion_report]
-  puts "$label: $changed new, resized or moved cells, $rerouted nets routed again"
+  set rerouted [reroute_edit $edit $congestion_report $marked]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  puts "$label: $changed new, resized or moved cells, $rerouted nets routed again, [llength $marked] of them for the input's router markers"
   set drc_report $::env(REPORTS_DIR)/$::env(ECO_DRC)
   set route_options {-droute_end_iter 64 -drc_report_iter_step 8}
   set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
@@ -574,12 +646,15 @@ if {$::env(ECO_LEAD_ROLE) eq "repair"} {
   set label "Lead ECO repair"
   report_mode "$label input, func"
   report_electrical "$label input" 10
+  set marked [marker_nets $::env(ECO_MARKERS)]
+  set blockages [block_metal5_over_srams $marked]
   set edit [begin_edit]
+  reconnect_marked_nets $marked
   size_on_extraction $label
   strengthen_weak_drivers $label lead_drive 100
   repair_electrical $label lead_headroom 10
   repair_hold 0.02 2 "" [list report_step "$label, hold"]
-  finish_edit $label $edit
+  finish_edit $label $edit $marked $blockages
   exit
 }
 
@@ -590,7 +665,10 @@ if {$::env(ECO_LEAD_ROLE) ne "apply"} {
 source $::env(RESULTS_DIR)/$::env(ECO_CHOICE)
 estimate_parasitics -placement
 shift_gap "Lead ECO input"
+set marked [marker_nets $::env(ECO_MARKERS)]
+set blockages [block_metal5_over_srams $marked]
 set edit [begin_edit]
+reconnect_marked_nets $marked
 puts "Lead ECO: [remove_branch_delays] delay buffers taken out of the SRAM branch root"
 foreach port {clk reg_clk} {
   set_root_chain $port $root_chain
@@ -601,6 +679,6 @@ foreach {macro choice} $trims {
   set_trim $macro $shorts $size
   puts "Lead ECO: trim {$shorts} and sg13g2_buf_$size on the clock of $macro"
 }
-finish_edit "Lead ECO" $edit
+finish_edit "Lead ECO" $edit $marked $blockages
 estimate_parasitics -placement
 shift_gap "Lead ECO result"
