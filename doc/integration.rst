@@ -41,9 +41,11 @@ and the Liberty views are also committed in the repository's ``views``
 folder, and sign-off compares them with the ones that the final database
 gives. The SPEF of each corner comes from the kit's nominal extraction
 rules, with the capacitance taken 1.12 times at the slow corner, 1.0 times
-at typical and 0.88 times at the fast corner, as at sign-off. Each Liberty
-view is timed on the SPEF of its own corner, in a session with only that
-corner loaded. It leaves out the SDC's input driver and the on-chip
+at typical and 0.88 times at the fast corner. The flow's own extraction
+scales the resistance as well, and the sign-off command extracts with the
+nominal rules at every corner. The SRAM clock lead differs between these
+by up to 0.07 ns (see Known limits). Each Liberty view is timed on the
+SPEF of its own corner, in a session with only that corner loaded. It leaves out the SDC's input driver and the on-chip
 variation derates, which the chip top applies itself.
 
 The port budgets count from the mean clock arrival at the block's
@@ -137,8 +139,8 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at the registers, from the clock pin, on
-the final database of run L2 (the database that run F9 signed off) with
-the SPEF views of each corner, as ``scripts/clock_report.py`` measures it.
+the final database of the clean run B1 with the SPEF views of each
+corner, as ``scripts/clock_report.py`` measures it.
 Each arrival is the mean of its early and late values.
 
 .. list-table::
@@ -155,24 +157,24 @@ Each arrival is the mean of its early and late values.
    * - clk
      - slow
      - 7,381
-     - 3.278
-     - 3.606
-     - 4.036
-     - 0.758
+     - 3.277
+     - 3.608
+     - 4.044
+     - 0.767
    * - clk
      - typ
      - 7,381
      - 2.103
-     - 2.313
-     - 2.672
-     - 0.569
+     - 2.314
+     - 2.677
+     - 0.574
    * - clk
      - fast
      - 7,381
-     - 1.450
-     - 1.591
-     - 1.900
-     - 0.450
+     - 1.451
+     - 1.593
+     - 1.903
+     - 0.452
    * - reg_clk
      - slow
      - 88
@@ -197,14 +199,14 @@ Each arrival is the mean of its early and late values.
    * - tap_tck
      - slow
      - 61
-     - 0.922
+     - 0.921
      - 0.939
      - 1.015
-     - 0.093
+     - 0.094
    * - tap_tck
      - typ
      - 61
-     - 0.585
+     - 0.584
      - 0.593
      - 0.645
      - 0.060
@@ -214,7 +216,7 @@ Each arrival is the mean of its early and late values.
      - 0.388
      - 0.397
      - 0.431
-     - 0.043
+     - 0.044
 
 The clk tree is late by design. A delay chain at the root of the register
 tree keeps the sixteen SRAM clocks 1.0 to 1.2 ns ahead of the registers at
@@ -343,6 +345,13 @@ Known limits
   entry aged. A key link that offers a key in every slot for longer than
   that stops the sweep, and an entry that no key probes can then look live
   again.
+- The SRAM clock lead is closed on the flow's extraction, which scales
+  resistance and capacitance for each corner. On the hand-off SPEF and on
+  the sign-off command's nominal extraction of run B1's final database
+  the lead is 1.126 to 1.204 ns at slow and 0.408 to 0.434 ns at fast,
+  outside the specification's 1.0 to 1.2 ns and at least 0.45 ns. The
+  SRAM read and write paths meet setup and hold at sign-off on that
+  nominal extraction (run B1).
 - The IDCODE manufacturer field is a parameter of ``nunatak_fw`` and must
   be set before the block is hardened, as given under Test.
 

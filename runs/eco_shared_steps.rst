@@ -118,4 +118,4 @@ also ended as A4 did::
 
 The ECO stage, which followed, is the first stage with the new shared
 steps. The rest of B1 (ECO, closing ECO, lead, fill, views, the command and
-the own scripts) is not in this record.
+the own scripts) is recorded in ``clean_b1.rst``.
