@@ -1,8 +1,9 @@
 # EXTRACTION
 # OpenRCX with the kit's rules, the cut resistances of the sign-off
-# extraction, and its spread of the nominal rules: 1.12 times resistance and
-# capacitance at the slow corner, 0.88 times at the fast corner. Writes
-# RESULTS_DIR/EXTRACT_TAG_slow.spef and _fast.spef from EXTRACT_DB.
+# extraction, and its spread of the nominal rules: 1.12 times the
+# capacitance at the slow corner and 0.88 times at the fast corner, with
+# the resistance left nominal, as the sign-off command writes its SPEF.
+# Writes RESULTS_DIR/EXTRACT_TAG_slow.spef and _fast.spef from EXTRACT_DB.
 #
 # It runs in a session of its own: the extraction reorders every net's
 # wires, and the detailed router then refuses them as non-orthogonal
@@ -14,11 +15,10 @@ dict for {layer ohms} $cut_resistances {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set applied 1.0
+# adjust_rc scales the extracted values, not the last adjusted ones, so each
+# corner takes its own factor.
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set factor [expr {$scale / $applied}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set applied $scale
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   set spef $::env(RESULTS_DIR)/$::env(EXTRACT_TAG)_$corner.spef
   file delete $spef
   write_spef $spef
