@@ -41,11 +41,9 @@ and the Liberty views are also committed in the repository's ``views``
 folder, and sign-off compares them with the ones that the final database
 gives. The SPEF of each corner comes from the kit's nominal extraction
 rules, with the capacitance taken 1.12 times at the slow corner, 1.0 times
-at typical and 0.88 times at the fast corner. The flow's own extraction
-scales the resistance as well, and the sign-off command extracts with the
-nominal rules at every corner. The SRAM clock lead differs between these
-by up to 0.07 ns (see Known limits). Each Liberty view is timed on the
-SPEF of its own corner, in a session with only that corner loaded. It leaves out the SDC's input driver and the on-chip
+at typical and 0.88 times at the fast corner, as the sign-off command
+scales it. Each Liberty view is timed on the SPEF of its own corner, in a
+session with only that corner loaded. It leaves out the SDC's input driver and the on-chip
 variation derates, which the chip top applies itself.
 
 The port budgets count from the mean clock arrival at the block's
@@ -345,13 +343,14 @@ Known limits
   entry aged. A key link that offers a key in every slot for longer than
   that stops the sweep, and an entry that no key probes can then look live
   again.
-- The SRAM clock lead is closed on the flow's extraction, which scales
-  resistance and capacitance for each corner. On the hand-off SPEF and on
-  the sign-off command's nominal extraction of run B1's final database
-  the lead is 1.126 to 1.204 ns at slow and 0.408 to 0.434 ns at fast,
+- The SRAM clock lead of this database was closed on an extraction of
+  the flow that scaled the resistance as well and took the fast corner
+  too low. On the hand-off SPEF and on the sign-off command's extraction
+  of run B1's final database the lead is 1.126 to 1.204 ns at slow and
+  0.408 to 0.434 ns at fast,
   outside the specification's 1.0 to 1.2 ns and at least 0.45 ns. The
   SRAM read and write paths meet setup and hold at sign-off on that
-  nominal extraction (run B1).
+  extraction (run B1).
 - The IDCODE manufacturer field is a parameter of ``nunatak_fw`` and must
   be set before the block is hardened, as given under Test.
 

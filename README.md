@@ -9,18 +9,21 @@ It accepts one key every two cycles of its 117.5 MHz core clock (58.75 M
 keys/s). It is built flat in IHP SG13G2 as one level, `nunatak_fw`, with
 sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout after fill, run L2's database](runs/routed.png)
+![Final layout after fill, clean run B1](runs/routed.png)
 
-Sign-off run F9 ends in **SIGNOFF PASS** with 30 checks passing and no
-pending row, but F9 was an incremental build: its database was built stage
-by stage over many commits and at more than one thread count, and judged
-in a variant holding copies of it (`signoff run signoff/nunatak_fw.toml
--D variant=l2`; figures in `runs/signoff.csv`, record in
-`runs/eco_lead.rst`). The sign-off of record is a clean `make signoff`,
-which rebuilds every stage from an empty build folder at one commit, runs
-the command on that database and then the project's own scripts. No such
-run has completed yet, so the block is not yet signed off. The figures
-below are F9's and those of the own scripts on L2's database.
+The sign-off of record is a clean `make signoff`: it rebuilds every stage
+from an empty build folder, runs the `signoff` command on that database
+and then the project's own scripts. Its first run, B1, built every stage
+from an empty folder at ten threads with the inputs of commit 5f79c97
+(record in `runs/clean_b1.rst`). On B1's final database the command ends
+in **SIGNOFF PASS** (31 checks, also with `--release`), and eight of the
+nine own scripts pass. The SRAM clock lead script fails on the hand-off
+SPEF (0.408 ns at fast against at least 0.45 ns), so the block is not yet
+signed off. The lead stage had closed the lead on a flow extraction that
+differed from sign-off's; the extraction is corrected at commit 77ee496,
+and no stage has run with it yet. The figures below are B1's.
+The earlier SIGNOFF PASS of run F9 was judged on an incremental build,
+whose database was built stage by stage over many commits.
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
@@ -31,28 +34,35 @@ thread count.
 
 ## Targets and results
 
+All figures are from run B1 (commit 5f79c97) unless the row names another
+run.
+
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput at least 500 keys per 1,000 cycles | 500 | `signoff --only bench`, run `workload` |
+| Throughput at least 500 keys per 1,000 cycles | 500 | `signoff`, check bench, run B1 |
 | Key to verdict at most 8 cycles | 6 | same run |
-| About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 |
-| Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | floorplan stage, run P19 |
-| Outline 3:2 at 56% starting utilization | 2876.64 x 1917.72 um die (1.500), 56.0% at the synthesized netlist, 59.7% as placed | run P19 |
-| Core clock 117.5 MHz, every mode, both corners | met: setup +0.055 ns at slow in func, capture and bist, worst from `g_conn[1].u_bank.init_write` to `A_MEN` of connection bank 1's low SRAM; shift meets; hold +0.017 ns at fast | `signoff`, run F9 |
-| Hold buffers under 10% of cell area | 0.51% (326 cells, 5,323 um2 of 1,039,395 um2) on the final database | `scripts/hold_buffers.py`, run L2's database |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | met with extracted parasitics: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast (E13 before the lead stage: 0.474 to 0.851 and 0.208 to 0.365) | `scripts/sram_clock_offset.py --spef`, run L2's database with the lead stage's own extraction |
-| Insertion delay and skew per clock, utilization (reported) | slow corner, mean and skew at the registers: clk 3.634 ns, 0.806 ns (7,381 pins); reg_clk 3.950 ns, 0.070 ns; tap_tck 0.941 ns, 0.093 ns; fast: clk 1.518 ns, 0.355 ns. Utilization 63.6% with the macros | `scripts/clock_report.py --spef`, run L2's database with the lead stage's own extraction |
-| Static IR drop within 2% at 1.25 times the greater power | 0.29% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, run F9; run I1 |
-| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt` from L2's final database |
-| Scan shift through every chain | 8 passed, 0 failed on the final database (fill and diodes in) | `scripts/scan_shift.sh --database`, run L2's database |
-| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run L2's database |
-| BIST March C- on all sixteen SRAMs, status over the TAP | passes on RTL and in gatesim on the final netlist (all bench runs, `tap_bist` among them); over the TAP on the final netlist all sixteen pass with good SRAMs, and with one fault planted in macro 11 exactly that macro fails (893 TCK and 5,247 clk cycles) | `signoff`, run F9; `scripts/bist_netlist.sh` on L2's netlist |
+| About 31,000 cells, `METERS` 16 to 48 | 36,123 logic cells at `METERS` = 42 without ABC buffers (627,723 um2), 36,827 with tie cells | floorplan stage, run P19 (same RTL and synthesis as B1) |
+| Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | `scripts/clock_report.py`, run B1 |
+| Die area at most 5,517,000 um2, 3:2 | 2876.64 x 1917.72 um, 5,516,590 um2 (1.500); utilization 63.6% with the macros on the final database | `signoff`, check goals; `scripts/clock_report.py`, run B1 |
+| Core clock 117.5 MHz, every mode, slow and fast corners | setup +0.116 ns at slow in func, capture and bist (worst `u_rule_merge.meter_select[31]` to `u_meter.g_bucket[38].level_q[2]`), shift +3.056 ns; hold +0.117 ns at slow (shift), +0.013 ns at fast | `signoff`, check slack, run B1 |
+| Slew and capacitance within the limits, with headroom | no pin over; worst slew 0.489 of 0.595 ns (82%, an SRAM data input), worst capacitance 255.5 of 300 fF (85%) at slow | `signoff`, check electrical, run B1 |
+| Hold buffers under 10% of cell area | 0.51% (326 cells, 5,323 um2 of 1,040,508 um2) | `scripts/hold_buffers.py`, run B1 |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | **missed** on the hand-off SPEF and on sign-off's extraction: 1.126 to 1.204 ns slow, 0.408 to 0.434 ns fast. Met on the flow's extraction, which scales resistance too: 1.103 to 1.167 ns and 0.473 to 0.500 ns | `scripts/sram_clock_offset.py`, run B1 |
+| Insertion delay and skew per clock (reported) | mean and skew at the registers, slow: clk 3.608 ns, 0.767 ns (7,381 pins); reg_clk 3.948 ns, 0.069 ns; tap_tck 0.939 ns, 0.094 ns; fast: clk 1.593 ns, 0.452 ns; typical in the integration notes | `scripts/clock_report.py` with the view SPEFs, run B1 |
+| Static IR drop within 2% at 1.25 times the greater power | 0.30% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, check ir, run B1; run I1 |
+| Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run B1 |
+| Scan shift through every chain | 8 passed, 0 failed on the final netlist | `scripts/scan_shift.sh`, run B1 |
+| No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run B1 |
+| BIST March C- on all sixteen SRAMs, status over the TAP | over the TAP on the final netlist all sixteen pass with good SRAMs, and with one fault planted in macro 11 exactly that macro fails (893 TCK and 5,247 clk cycles); passes in gatesim on the final netlist | `scripts/bist_netlist.sh`; `signoff`, check gatesim, run B1 |
+| Hand-off views read back | 7 of 7 items pass, and 4 planted faults fail | `scripts/check_views.sh`, run B1 |
 
-Checks that pass in run F9: all 30 that apply (lock, design, size,
+Checks that pass in run B1: all 31 that apply (rebuilt, design, size,
 structure, placement, antenna, grid, coverage, equiv, bench, macros,
 crossings, parasitics, electrical, slack, corners, routing, power,
 exceptions, constrained, clocks, sdc, gatesim, ir, rtl, lvs, mutants, drc,
-goals and faults); frozen, rebuilt, levels and record do not apply.
+goals, faults and record). Lock was not applicable because B1 ran in a
+clone outside the folder of the locked limits; `signoff lock` in the
+main checkout passes. Frozen and levels do not apply.
 
 ## Building and testing
 
@@ -115,15 +125,26 @@ named in the commit.
 
 ## Open items
 
-- No clean `make signoff` has completed. Clean run B1 started from an
-  empty build folder and had reached the ECO stage when this README was
-  written. The ECO stages' shared steps, their 10% electrical headroom and
-  the stronger weak drivers were run on copies of L2's inputs only (T1 to
-  T4 in `runs/eco_shared_steps.rst`), not yet in a whole build or under
-  the sign-off command.
+- The SRAM clock lead (DR-8) misses on run B1's hand-off SPEF and on
+  the sign-off command's extraction (0.408 ns at fast against 0.45 ns,
+  and up to 1.204 ns at slow against 1.2 ns). The lead stage had closed
+  it on the flow's own extraction, whose fast SPEF carried 0.786 times the
+  nominal parasitics and whose slow SPEF scaled the resistance, where
+  sign-off scales only the capacitance by 1.12 and 0.88. The extraction
+  now matches sign-off's (commit 77ee496, the same lead as the view SPEF
+  on B1's database), but no stage has yet closed on it: that needs the
+  next clean run from the antenna stage on.
+- B1 crossed commits: it started at ae0c667 and took newer commits between
+  stages. No pull changed the inputs of a stage that had already run, but
+  no clean run has yet gone from start to end at one commit.
+- The closing ECO left two router shorts on one net in B1, over an SRAM's
+  edge, which the lead stage then routed anew with fresh global routes.
+  The closing ECO itself still reroutes marker nets on their old guides,
+  and the procedure that reads the marker nets is written in both the
+  closing and the lead stage scripts.
 - The closing ECO's launching-register step (Q slew from 0.3 to 0.45 ns
-  on paths under 0.1 ns) sized no register in T3 or on L2's database,
-  since the weak-driver step takes registers over 0.45 ns. Whether it
+  on paths under 0.1 ns) sized no register in T3, on L2's database or in
+  B1, since the weak-driver step takes registers over 0.45 ns. Whether it
   still earns its place is open.
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
