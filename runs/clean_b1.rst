@@ -220,3 +220,5 @@ Not run
 - The lead stage's new marker step acted once, on one net.
 - No stage has run with the corrected extraction (77ee496). It was only
   used to measure the lead on B1's final database.
+- The marker step moved into the shared ECO steps after B1, and the
+  closing ECO takes it too. Neither stage has run with that version.

@@ -187,28 +187,14 @@ proc rehang_far_clock_sinks {} {
   puts "Closing ECO: $moved clock pins moved to near leaf buffers"
 }
 
-# NETS OF THE ROUTER'S MARKERS
-# The router has left shorts on the same nets since the first detailed
-# route, over the SRAMs' supply pins and across the supply via stacks, and
-# its later passes repair around the wires it has. Those nets lose their
-# wires and are routed anew.
-proc marker_nets {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set names {}
-  foreach {all sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      if {$name in {VDD VSS} || $name in $names} continue
-      lappend names $name
-    }
-  }
-  return $names
-}
-
 # REPAIR
+# The nets of the router's markers take fresh global routes, kept off the
+# SRAMs, and are routed anew with the changed nets.
+set marked [marker_nets $::env(ECO_MARKERS)]
+puts "$label: [llength $marked] nets of the router's markers: [join $marked {, }]"
+set blockages [block_metal5_over_srams $marked]
 set edit [begin_edit]
+reconnect_marked_nets $marked
 size_on_extraction $label
 strengthen_weak_drivers $label eco_close_drive 100
 upsize_launch_registers
@@ -219,11 +205,9 @@ repair_electrical $label eco_close_headroom 10
 repair_hold 0.02 2 "" [list report_step "$label, hold"]
 
 # LEGALIZATION AND ROUTE
-# The nets of the router's markers are routed anew with the changed nets.
 set changed [legalize_edit $edit]
-set marked [marker_nets $::env(ECO_MARKERS)]
-puts "$label: [llength $marked] nets of the router's markers: [join $marked {, }]"
 set rerouted [reroute_edit $edit $::env(REPORTS_DIR)/5_5_close_congestion.rpt $marked]
+remove_blockages $blockages
 puts "$label: $changed new, resized or moved cells, $rerouted nets rerouted"
 
 # The earlier stages stop the router after twelve iterations, where the

@@ -109,7 +109,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     run_session eco_lead.tcl [list ECO_LEAD_ROLE choose ECO_DB $current ECO_SPEF $current_tag \
       ECO_CHOICE $tag.choice]
     run_session eco_lead.tcl [list ECO_LEAD_ROLE apply ECO_DB $current ECO_CHOICE $tag.choice \
-      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $current_report]
+      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $reports/$current_report]
     set current $tag.odb
     set current_tag $tag
     set current_report ${tag}_drc.rpt
@@ -128,7 +128,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     set tag 5_6_lead_repair
     file delete $results/$tag.odb
     run_session eco_lead.tcl [list ECO_LEAD_ROLE repair ECO_DB $current ECO_SPEF $current_tag \
-      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $current_report]
+      ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $reports/$current_report]
     set current $tag.odb
     set current_tag $tag
     set figures [measure $current $tag]
@@ -560,58 +560,6 @@ if {$::env(ECO_LEAD_ROLE) eq "choose"} {
   exit
 }
 
-# MARKED NETS
-# The signal nets named in the input's router report.
-proc marker_nets {report} {
-  set stream [open $::env(REPORTS_DIR)/$report]
-  set text [read $stream]
-  close $stream
-  set names {}
-  foreach {all sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      if {$name in {VDD VSS} || $name in $names} continue
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-# A marked net's wire taken off and routed again on its old guides kept its
-# marker in run B1: the closing stage routed net35960 anew with the full
-# schedule and it still crossed from a Metal5 guide over an SRAM down to
-# Metal4 inside the macro's edge, onto the SRAM's VSS pin. Each marked net is
-# therefore reconnected, so that the incremental global route takes it up as
-# a changed net, and Metal5 is blocked over the SRAMs, as Metal4 already is,
-# while that global route runs. The blockages come off before the detailed
-# route. Returns the Metal5 blockages.
-proc block_metal5_over_srams {marked} {
-  set block [ord::get_db_block]
-  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-  set blockages {}
-  if {![llength $marked]} {
-    return $blockages
-  }
-  foreach inst [$block getInsts] {
-    if {![is_sram $inst]} continue
-    set box [$inst getBBox]
-    lappend blockages [odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $blockages
-}
-proc reconnect_marked_nets {marked} {
-  set block [ord::get_db_block]
-  foreach name $marked {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "no net $name"
-    }
-    set iterm [lindex [$net getITerms] end]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 # EDIT AND ROUTE
 # The nets that an edit changed and the marked nets are routed again with
 # the router's full iteration schedule, as in the closing stage.
@@ -619,9 +567,7 @@ proc finish_edit {label edit marked blockages} {
   set changed [legalize_edit $edit]
   set congestion_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_congestion.rpt
   set rerouted [reroute_edit $edit $congestion_report $marked]
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+  remove_blockages $blockages
   puts "$label: $changed new, resized or moved cells, $rerouted nets routed again, [llength $marked] of them for the input's router markers"
   set drc_report $::env(REPORTS_DIR)/$::env(ECO_DRC)
   set route_options {-droute_end_iter 64 -drc_report_iter_step 8}

@@ -625,6 +625,65 @@ proc reroute_edit {edit congestion_report {more_nets {}}} {
   return $rerouted
 }
 
+# NETS OF THE ROUTER'S MARKERS
+# The signal nets named in a router report.
+proc marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {all sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {$name in {VDD VSS} || $name in $names} continue
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# A marked net whose wire is taken off and routed again on its old guides
+# can keep its marker: in run B1 net35960 kept crossing from a Metal5 guide
+# over an SRAM down to Metal4 inside the macro's edge, onto the SRAM's VSS
+# pin, through 60 router iterations. Each marked net is therefore
+# reconnected after the edit begins, so that the incremental global route
+# takes it up as a changed net, and Metal5 is blocked over the SRAMs, as
+# Metal4 already is, before that global route starts. The blockages come
+# off before the detailed route.
+proc block_metal5_over_srams {marked} {
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set blockages {}
+  if {![llength $marked]} {
+    return $blockages
+  }
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst]} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $blockages
+}
+
+proc reconnect_marked_nets {marked} {
+  set block [ord::get_db_block]
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc remove_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
 # DETAILED ROUTE
 # Stored access points are removed for the reason given in the detailed
 # route stage. Where the router stops, the database is kept for a look.

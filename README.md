@@ -139,9 +139,9 @@ named in the commit.
   no clean run has yet gone from start to end at one commit.
 - The closing ECO left two router shorts on one net in B1, over an SRAM's
   edge, which the lead stage then routed anew with fresh global routes.
-  The closing ECO itself still reroutes marker nets on their old guides,
-  and the procedure that reads the marker nets is written in both the
-  closing and the lead stage scripts.
+  The closing ECO now takes the same step from the shared ECO steps, but
+  neither stage has run with the shared version; only its steps alone on
+  B1's closing database.
 - The closing ECO's launching-register step (Q slew from 0.3 to 0.45 ns
   on paths under 0.1 ns) sized no register in T3, on L2's database or in
   B1, since the weak-driver step takes registers over 0.45 ns. Whether it
