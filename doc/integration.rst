@@ -219,8 +219,8 @@ Each arrival is the mean of its early and late values.
 The clk tree is late by design. A delay chain at the root of the register
 tree keeps the sixteen SRAM clocks 1.0 to 1.2 ns ahead of the registers at
 the slow corner, so that the SRAMs' read data reach the registers in time.
-The registers on the key and verdict ports lie within 0.311 ns of
-their mean arrival (run F9, limit 0.5 ns).
+The registers on the key and verdict ports lie within 0.310 ns of
+their mean arrival (run B1, limit 0.5 ns).
 
 The chip's clock tree balances against the mean arrival at the port
 registers, not against the clock pin. The port budgets above count from
@@ -312,8 +312,8 @@ The specification allows 2% of the supply as static IR drop, from the
 chip's pads to the transistors. The block's own share is 1.6% per rail,
 measured from the taps at 1.25 times the power of its greater workload,
 which leaves 0.4% to the chip's TopMetal2 grid and pads. The block's
-drop at the release workload (the BIST run, 81.3 mW) is 0.29% on ``VDD``
-and 0.32% on ``VSS`` (run F9), so the chip may use up to 1.68% on the rail
+drop at the release workload (the BIST run, 81.3 mW) is 0.30% on ``VDD``
+and 0.32% on ``VSS`` (run B1), so the chip may use up to 1.68% on the rail
 that the block loads most, if it budgets against the measured figure
 rather than the block's limit.
 
