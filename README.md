@@ -168,9 +168,9 @@ named in the commit.
   supply via stacks under the TopMetal1 straps, Metal4 over the SRAMs'
   supply vias) cleared only when their nets were routed anew with the
   full schedule (E13: 54 iterations).
-- The SRAM clock lead (DR-8) is met only once the lead stage has set it
-  on the extraction (L2: 1.092 to 1.162 ns slow, 0.473 to 0.503 ns fast,
-  inside 1.0 to 1.2 and 0.45). The clock tree stage still sets it on
+- The SRAM clock lead (DR-8) is set by the lead stage on the extraction
+  (L2 and B1 read it inside 1.0 to 1.2 and 0.45 ns, on the flow's
+  extraction as it was before 77ee496). The clock tree stage still sets it on
   placement estimates, from which the routed design differs by about
   0.44 ns on the register tree, and the SRAM branch, balanced on
   estimates, spreads over 0.32 ns once routed; the lead stage's trims
@@ -179,7 +179,7 @@ named in the commit.
   the core edge and back on Metal5, 1,498 um for a 494 um span, because
   Metal3 in its channel is full and Metal4 is blocked over the macros.
   The lead costs the SRAM input paths their time: F9's worst setup path
-  (+0.055 ns) ends at an SRAM input.
+  (+0.055 ns) ended at an SRAM input.
 - Register-tree nets such as `clknet_6_3_0_clk_regs` serve capture
   registers in two channels of one column and are guided around the
   macro between them (2,189 um for a 641 um span). The ECOs move
@@ -196,7 +196,8 @@ named in the commit.
   detailed route and the antenna stage are still written out in each
   script, while the ECO stages share theirs.
 - S6 (merge result through the meter's select, add and burst check) has no
-  margin at placement. The reserve stage on the merge and meter side is the
+  margin at placement, and it is B1's worst setup path at sign-off
+  (+0.116 ns). The reserve stage on the merge and meter side is the
   planned fallback.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
