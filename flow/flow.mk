@@ -9,8 +9,8 @@ FLOW_SCRIPTS = $(CURDIR)/flow/scripts
 FLOW_MODES = func shift capture bist
 
 # Runs are repeatable only at a fixed thread count, so every stage runs with
-# ten threads, whatever the command line says.
-override FLOW_CORES := 10
+# fourteen threads, whatever the command line says.
+override FLOW_CORES := 14
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 

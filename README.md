@@ -28,9 +28,9 @@ whose database was built stage by stage over many commits.
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
 clock lead set on the extraction, fill, GDS and the hand-off views. Every
-stage runs with ten threads (`FLOW_CORES` in `flow/flow.mk`, which the
+stage runs with fourteen threads (`FLOW_CORES` in `flow/flow.mk`, which the
 command line cannot override), since a run repeats exactly only at a fixed
-thread count.
+thread count. Run B1 used ten.
 
 ## Targets and results
 
