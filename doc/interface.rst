@@ -124,7 +124,7 @@ rising edge, except where noted.
      - out
      - 32
      - reg_clk
-     - Read data, valid while ``reg_ack`` is high, 0 otherwise
+     - Read data, valid while ``reg_ack`` is high for a read, 0 otherwise
    * - ``tap_tck``
      - in
      - 1
@@ -551,9 +551,10 @@ tick away from that window when it checks an entry at the edge of its
 timeout.
 
 The hardware never creates two live entries with one tuple. If software
-writes such a pair into the probed entries, the key reports one hit, and
-which copies are refreshed is not specified. An entry written at a bucket
-other than ``H_s`` of its tuple never hits and is cleared when it expires.
+writes such a pair into the probed entries, the key reports one hit and
+refreshes one of the copies. Which one is not specified. An entry written
+at a bucket other than ``H_s`` of its tuple never hits and is cleared when
+it expires.
 
 A sweep engine takes every idle slot (no key, no register-port connection
 access, no init sweep, no BIST). It reads one bucket index in both
@@ -596,8 +597,10 @@ and, for a write, ``reg_wdata``, and holds all of them until it samples
 and for a read ``reg_rdata`` carries the data in that cycle. The master
 drops ``reg_req`` in the cycle after it samples ``reg_ack`` and keeps it
 low for at least one cycle before the next request. The number of cycles
-to the acknowledge is not fixed. Every access is acknowledged, including
-one to an unmapped address.
+to the acknowledge is not fixed. An access outside the table regions is
+acknowledged within 10 ``reg_clk`` cycles of ``reg_req`` rising, at the
+rated clocks, unless a reset holds it as given under Resets. Every access
+is acknowledged, including one to an unmapped address.
 
 Inside, the request crosses into the core clock by a four-phase level
 handshake through synchronizers, and the address and data stay stable
@@ -733,9 +736,10 @@ and is reset by ``rst_n``.
      - [12] sub-table, [11:3] bucket, [2] way, [1:0] 32-bit part
 
 RO registers ignore writes. WC marks a counter that any write clears. The
-counters are 32 bits wide and wrap. Meter registers exist for m below
-``METERS`` only, and ``0x0103 + 4m`` is unmapped. Part p of a table word
-carries bits [32p+31:32p] of the 128-bit rule or entry.
+counters are 32 bits wide and wrap. The verdict counters count a verdict
+when it enters the FIFO, whether or not it has left. Meter registers exist
+for m below ``METERS`` only, and ``0x0103 + 4m`` is unmapped. Part p of a
+table word carries bits [32p+31:32p] of the 128-bit rule or entry.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -765,10 +769,11 @@ carries bits [32p+31:32p] of the 128-bit rule or entry.
      - ``BIST_ACTIVE``
      - RO
      - Set from the start of BIST entry until the init sweep that ends
-       BIST begins
+       BIST has ended
 
 After a core reset ``STATUS`` reads ``0x00000005`` while the init sweep
-runs and ``0x00000006`` once it has ended.
+runs and ``0x00000006`` once it has ended. If BIST mode is still set,
+``BIST_ACTIVE`` is set as well, from the start of that sweep.
 
 Table access
 ~~~~~~~~~~~~
@@ -795,11 +800,11 @@ they never delay a key. A connection access takes a whole key slot and
 passes through the tracker like a key: it reads the bucket, sees every
 earlier write of that bucket, and a write replaces the whole entry.
 A connection read returns the entry as stored, expired or not, and writes
-nothing back.
+nothing back. A connection write changes only its own entry and counts
+nothing in ``CNT_EXPIRED``.
 
 Every access to either table region waits, without an acknowledge, while
-``INIT_BUSY`` or ``BIST_ACTIVE`` is set. Other registers are served at
-once.
+``INIT_BUSY`` or ``BIST_ACTIVE`` is set. Other registers do not wait.
 
 TAP
 ---
@@ -874,6 +879,12 @@ their values. While BIST is entered, run or left, ``key_ready`` is low,
 the sweep stops and table accesses wait. Keys already accepted complete,
 and their verdicts leave normally.
 
+A run loaded while an init sweep runs is entered once that sweep has
+ended. If BIST mode is set and cleared again while the init sweep of an
+exit runs, no run is entered and that sweep ends the exit. A BIST mode
+shorter than two ``clk`` cycles may not reach the core, and then no run
+is entered and the tables keep their contents.
+
 Traffic is defined only while test mode and BIST mode are clear.
 ``scan_en`` must be 0 in functional operation.
 
@@ -917,9 +928,9 @@ in reset or initializing.
        once.
    * - ``tap_trst_n``
      - The TAP goes to Test-Logic-Reset and the IR to ``IDCODE``. Test mode
-       and BIST mode clear. If BIST mode was set, the core leaves BIST as on
-       any exit, with the init sweep, so the tables are empty afterwards.
-       Otherwise traffic is untouched.
+       and BIST mode clear. If BIST mode had reached the core, the core
+       leaves BIST as on any exit, with the init sweep, so the tables are
+       empty afterwards. Otherwise traffic is untouched.
      - The TAP controller and IR are reset directly by the pin, without a
        synchronizer, so the first rising ``tap_tck`` edge after the release
        is taken. ``tap_tms`` must be high at the release, as IEEE 1149.1

@@ -441,10 +441,10 @@ register stage between ``fw_mbist`` and the pins, and a read's fail flag is
 set five cycles after ``fw_mbist`` issues it (collar, macro, capture, byte
 compare, gather), so done is set only after the last flag.
 
-The exit, when BIST mode clears at any point, stops the operations and
-runs the same steps in reverse, then the init sweep, and then releases
-``key_ready``. Done and the fail flags stay until the next run or a core
-reset.
+The exit, when BIST mode clears at any point of the entry or the run,
+stops the operations and runs the same steps in reverse, then the init
+sweep, and then releases ``key_ready``. Done and the fail flags stay until
+the next run or a core reset.
 
 TAP
 ~~~

@@ -311,8 +311,9 @@ clock. That is 5,120 operations. Each macro has its own comparator and
 sticky fail flag. From Update-IR of ``MBIST_RUN`` the RTL takes about 5,150
 clk cycles (43.8 us at 117.5 MHz) to set done. These are two cycles for
 the mode synchronizer, two to leave the functional state, three guards of
-eight cycles and the 5,120 operations. Done then needs two TCK cycles to
-cross into the TAP.
+eight cycles and the 5,120 operations. For a run loaded during an init
+sweep, the 5,150 cycles count from the end of that sweep. Done then needs
+two TCK cycles to cross into the TAP.
 
 Procedure
 ~~~~~~~~~
