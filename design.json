@@ -71,7 +71,8 @@
       "tests/cases/meter.hex",
       "tests/cases/tap_bist.hex",
       "tests/cases/bist_trst.hex",
-      "tests/cases/bist_fault.hex"
+      "tests/cases/bist_fault.hex",
+      "tests/cases/bist_rerun.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -84,7 +85,8 @@
       "+test=meter",
       "+test=tap_bist",
       "+test=bist_trst",
-      "+test=bist_fault +sram_faults=ffff,00ff,0f0f,3333,5555"
+      "+test=bist_fault +sram_faults=ffff,00ff,0f0f,3333,5555,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800",
+      "+test=bist_rerun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -847,15 +847,24 @@ Shift-DR ``tap_tdo`` drives 0. The IR is 4 bits wide and captures
      - 1
      - Acts as ``BYPASS``
 
-BIST mode is set at Update-IR of ``MBIST_RUN`` and stays set while the
-current instruction is ``MBIST_RUN`` or ``MBIST_STATUS``, so polling the
-status does not stop the run. Any other instruction, or Test-Logic-Reset,
-clears it and ends the run. ``MBIST_STATUS`` alone does not set BIST mode
-and then returns the result of the last run.
+The IR, test mode and BIST mode take their new values on the falling
+edge of ``tap_tck`` in Update-IR, and their reset values on the falling
+edge in Test-Logic-Reset, so TCK may be stopped low there. BIST mode is set
+at Update-IR of ``MBIST_RUN`` and stays set while the current instruction
+is ``MBIST_RUN`` or ``MBIST_STATUS``, so polling the status does not stop
+the run. Any other instruction, or Test-Logic-Reset, clears it and ends
+the run. ``MBIST_STATUS`` alone does not set BIST mode and then returns
+the result of the last run.
 
-Done is sticky until the next run starts or a core reset. The fail field
-captures 0 until done is seen in the TCK domain. Fail bit i belongs to SRAM
-i, numbered as follows.
+Every Update-IR of ``MBIST_RUN`` starts a run, also while BIST mode is
+already set or an exit is still under way. A run under way then starts
+again from its first element. From that Update-IR ``MBIST_STATUS`` reads 0
+until the run's done, which comes at least 5,120 ``clk`` cycles later.
+Done then stays until the next Update-IR of ``MBIST_RUN`` or a core reset,
+and the fail field is that of the run that set done. A run left before
+done leaves done at 0. ``key_ready`` falls within five ``clk`` cycles of
+the Update-IR and stays low until the exit sweep of that run has ended.
+Fail bit i belongs to SRAM i, numbered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -883,7 +892,8 @@ A run loaded while an init sweep runs is entered once that sweep has
 ended. If BIST mode is set and cleared again while the init sweep of an
 exit runs, no run is entered and that sweep ends the exit. A BIST mode
 shorter than two ``clk`` cycles may not reach the core, and then no run
-is entered and the tables keep their contents.
+is entered, the tables keep their contents and ``MBIST_STATUS`` still
+returns the previous result.
 
 Traffic is defined only while test mode and BIST mode are clear.
 ``scan_en`` must be 0 in functional operation.
@@ -906,9 +916,9 @@ in reset or initializing.
      - Every key in flight and every verdict in the FIFO is discarded.
        ``key_ready`` and ``verdict_valid`` go low at once. Registers,
        masks, meters, counters, time base, staging flags and holding
-       register take their reset values. A BIST run stops, and done and
-       the fail flags clear. A register-port request is held without an
-       acknowledge.
+       register take their reset values. A BIST run stops and done
+       clears. ``reg_ack`` and ``reg_rdata`` go low at once,
+       and a register-port request is held without an acknowledge.
      - The core leaves reset two ``clk`` edges after the release and
        starts the init sweep (512 cycles, every word of the sixteen SRAMs
        written to 0). ``key_ready`` stays low until the sweep has ended, so
@@ -936,10 +946,20 @@ in reset or initializing.
        is taken. ``tap_tms`` must be high at the release, as IEEE 1149.1
        requires.
 
-A register access that the core performed before a core reset, but that
-was not yet acknowledged, is performed again after the reset because its
-request is still raised, and is acknowledged once. A write therefore lands
-after the reset. A part-3 table
+A register access whose ``reg_ack`` the master has not sampled high when
+``rst_n`` is asserted is performed after the reset exactly once, whether
+or not the core had performed it before, and is acknowledged once, because
+its request is still raised. A write therefore lands after the reset, and
+a read returns a value from after the reset. An acknowledge cut short by
+the reset and not sampled by the master has not been given.
+
+A ``STATUS`` write clears ``CORE_RESET`` only if its ``reg_req`` rose after
+the fourth rising ``reg_clk`` edge that follows the release of ``rst_n``.
+A clear raised earlier, also one performed again after the reset, leaves
+the bit set, so software sees every core reset. The write's other bits act
+as usual.
+
+A part-3 table
 write that meets a core reset finds its flags cleared, so it is dropped
 with ``COMMIT_ERROR``, and never commits a partly zero word.
 
@@ -972,6 +992,11 @@ together they behave as if served one at a time in that order.
      - The lookup sees the whole old or the whole new word. A key accepted
        after the commit's ``reg_ack`` has been seen uses the new word, and a
        key accepted before its ``reg_req`` rises uses the old one.
+   * - ``CONFIG`` written while keys are in flight
+     - Each key uses one value of ``DEFAULT_ACTION`` for both its verdict
+       and its insert. A key accepted before the write's ``reg_req`` rises
+       uses the old value, and a key accepted after its ``reg_ack`` has been
+       seen uses the new one.
    * - Meter ``RATE`` or ``BURST`` written while a key charges that meter
      - The charge uses the values held before the write's edge, and the
        write takes effect from the next cycle.

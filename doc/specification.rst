@@ -443,18 +443,26 @@ compare, gather), so done is set only after the last flag.
 
 The exit, when BIST mode clears at any point of the entry or the run,
 stops the operations and runs the same steps in reverse, then the init
-sweep, and then releases ``key_ready``. Done and the fail flags stay until
-the next run or a core reset.
+sweep, and then releases ``key_ready``. Done stays until the next run
+request or a core reset, and the fail flags until the next run's entry. If
+BIST mode is set again before the exit sweep ends, the next entry follows
+at once and ``key_ready`` stays low.
 
 TAP
 ~~~
 
 The TAP carries ``IDCODE`` (selected after reset), ``BYPASS``,
-``SCAN_MODE``, ``MBIST_RUN`` and ``MBIST_STATUS``. BIST mode stays set while
-``MBIST_RUN`` or ``MBIST_STATUS`` is current, so polling the status does not
-abort the run. Done crosses into tap_tck through a synchronizer, and the
-fail flags, stable once done is set, are captured only after done has been
-seen. Codes and register lengths are given in the Interface note, section
+``SCAN_MODE``, ``MBIST_RUN`` and ``MBIST_STATUS``. The IR, test mode and
+BIST mode update on the falling TCK edge in Update-IR and in
+Test-Logic-Reset. BIST mode stays set while ``MBIST_RUN`` or
+``MBIST_STATUS`` is current, so polling the status does not abort the run.
+Every Update-IR of ``MBIST_RUN`` also raises a run request, which crosses
+into clk through a synchronizer and is acknowledged back the same way. The
+core clears done when it sees the request, sends a March already under way
+back to its last entry guard, and raises the acknowledge a cycle later.
+Until the acknowledge arrives the status captures 0. Done crosses into
+tap_tck through a synchronizer. The fail flags change only while done is
+0, have no reset, and are captured only while done is seen. Codes and register lengths are given in the Interface note, section
 TAP, and the procedure in the Test description.
 
 Floorplan

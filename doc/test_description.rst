@@ -312,8 +312,9 @@ sticky fail flag. From Update-IR of ``MBIST_RUN`` the RTL takes about 5,150
 clk cycles (43.8 us at 117.5 MHz) to set done. These are two cycles for
 the mode synchronizer, two to leave the functional state, three guards of
 eight cycles and the 5,120 operations. For a run loaded during an init
-sweep, the 5,150 cycles count from the end of that sweep. Done then needs
-two TCK cycles to cross into the TAP.
+sweep, the 5,150 cycles count from the end of that sweep. Loading
+``MBIST_RUN`` again during a run restarts it from its last entry guard.
+Done then needs two TCK cycles to cross into the TAP.
 
 Procedure
 ~~~~~~~~~
@@ -325,8 +326,8 @@ Procedure
 3. Load ``MBIST_RUN`` (``0011``). The run starts at Update-IR.
 4. Load ``MBIST_STATUS`` (``0100``). BIST mode stays set, so the run goes
    on.
-5. Read the 17-bit register until done (bit 0) is 1. Before done every bit
-   reads 0. If done is not seen within 100 us of step 3, the part fails.
+5. Read the 17-bit register until done (bit 0) is 1. From the Update-IR of
+   step 3 until done every bit reads 0, also after an earlier run. If done is not seen within 100 us of step 3, the part fails.
 6. The read that shows done also carries the sixteen fail flags. The part
    passes when every flag is 0.
 7. Load any other instruction, such as ``BYPASS``, or reset the TAP. The

@@ -72,7 +72,8 @@ OP_END, OP_KEY, OP_SYNC, OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_TIME, OP_POLL, \
     OP_READY, OP_CORE_RESET, OP_REG_RESET_WRITE, OP_TAP_RESET, OP_TAP_IR, \
     OP_TAP_DR, OP_TAP_POLL, OP_COUNT_CHECK, OP_PHASE, OP_EPOCH, OP_NO_ACCEPT, \
     OP_HORIZON, OP_TAP_IDLE, OP_TICK_PERIOD, OP_TEST_RESET, OP_READ_RANGE, \
-    OP_BACKGROUND_WAIT = range(25)
+    OP_BACKGROUND_WAIT, OP_TAP_TLR, OP_TCK_PERIOD, OP_WATCHDOG, OP_RESET_ACCESS, \
+    OP_CREDIT_CHECK, OP_INSERT_CHECK = range(31)
 
 # Key flags
 KEY_ALT_SWITCH = 1 << 0
@@ -81,6 +82,7 @@ KEY_EPOCH = 1 << 2
 KEY_MEASURE = 1 << 3
 KEY_BACK_TO_BACK = 1 << 4
 KEY_UNCHECKED = 1 << 5              # verdict taken but not judged (traffic in test mode)
+KEY_EITHER = 1 << 6                  # either of two verdicts, kept by tag for an insert check
 
 # Other flags
 READ_ALT = 1 << 0
@@ -90,6 +92,10 @@ TAP_FIRST_EDGE_LOW = 1 << 0          # TAP reset: TMS low at the first edge afte
 POLL_SEE_BUSY = 1 << 0               # TAP poll: at least one poll must see the run going
 POLL_FAULTS = 1 << 1                 # TAP poll: expect the next mask of +sram_faults
 WRITE_BACKGROUND = 1 << 0            # register write from its own process, waited for later
+TAP_FIGURE_START = 1 << 0            # TAP IR: print the Update-IR time as bist_start_ns
+POLL_FIGURE_END = 1 << 2             # TAP poll: print the capture that shows done as bist_end_ns
+ACCESS_WRITE = 1 << 0                # access across a core reset: a write
+ACCESS_IN_RESET = 1 << 1             # access across a core reset: raised while rst_n is low
 
 
 def meters_of_top(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'nunatak_fw.sv')):
@@ -654,6 +660,16 @@ class Program:
         self.keys += 1
         return first, second
 
+    def key_either(self, key, first_model, second_model, gap=0):
+        """A key that races with a register write; each model stands for one side of it."""
+        key = self.next_tag(key)
+        first, _ = first_model.lookup(key)
+        second, _ = second_model.lookup(key)
+        self.emit(OP_KEY, flags=KEY_EITHER, count=gap, first=first, second=second, third=second, key=key)
+        self.outstanding += 1
+        self.keys += 1
+        return key
+
     def key_phases(self, key, results, gap=0, back_to_back=True):
         key = self.next_tag(key)
         tag = key & 0xFF
@@ -764,9 +780,36 @@ class Program:
         self.sync()
         self.emit(OP_END)
 
+    def reset_access(self, address, data, delay, cycles, write, before, after, in_reset=False, id_timeout=0):
+        """A register access met by a core reset.
+
+        before is the value that the access leaves (read data, or the read-back of a
+        write) if it was acknowledged before rst_n fell, after the value otherwise. The
+        model is reset; the caller writes the register again to know it.
+        """
+        if self.outstanding:
+            self.sync()
+        flags = (ACCESS_WRITE if write else 0) | (ACCESS_IN_RESET if in_reset else 0)
+        self.emit(OP_RESET_ACCESS, flags=flags, address=address, data=data, count=delay, mask=cycles,
+                  third=id_timeout, expected=after, key=before)
+        self.model.core_reset()
+        self.epochs += 1
+
     # TAP
-    def tap_ir(self, instruction, length=4, pause_after=0):
-        self.emit(OP_TAP_IR, data=instruction, count=length, address=pause_after)
+    def tap_ir(self, instruction, length=4, pause_after=0, stop=0, status=0, status_mask=0, figure=False):
+        """An IR scan; with stop, TCK stands low after the falling edge in Update-IR for
+        that many clk cycles, and STATUS is read under status_mask at the end."""
+        self.emit(OP_TAP_IR, flags=TAP_FIGURE_START if figure else 0, data=instruction, count=length,
+                  address=pause_after, expected=stop, first=status, second=status_mask)
+
+    def tap_tlr(self, stop=0, status=0, status_mask=0):
+        self.emit(OP_TAP_TLR, count=stop, data=status, mask=status_mask)
+
+    def tck_period(self, nanoseconds):
+        self.emit(OP_TCK_PERIOD, data=int(nanoseconds * 1000))
+
+    def watchdog(self, cycles):
+        self.emit(OP_WATCHDOG, count=cycles)
 
     def tap_dr(self, length, tdi, expect, mask=None, pause_after=0):
         mask = (1 << length) - 1 if mask is None else mask
@@ -954,7 +997,8 @@ SERVER_B = address('192.168.10.6')
 # RUN: CORE RESET
 def run_reset_core(rng):
     p = Program('reset_core')
-    p.notes.append('Core reset alone in mid-traffic, a request held across it, a reset between staged writes, and a reset in test mode.')
+    p.notes.append('Core reset alone in mid-traffic, a request held across it, a reset between staged writes, a reset in test mode, '
+                   'and resets that meet register accesses and STATUS writes.')
     p.horizon()
     wait_init(p)
     p.read(REG_STATUS, expect=STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
@@ -1092,6 +1136,48 @@ def run_reset_core(rng):
     for _ in range(20):
         p.key(mixed_key())
     p.check_counters()
+
+    # Core resets that meet a register access 0 to 40 cycles after its
+    # request rose. An access acknowledged before rst_n fell was undone by the
+    # reset. Any other is performed once after it, so a write lands and a read
+    # returns the value after the reset.
+    p.phase(7)
+    resets = [(REG_CONFIG, 0x1, 0), (REG_TIMEOUT_NEW, 0x1357, 0x100)]
+    for number in range(30):
+        register, value, reset_value = resets[number % 2]
+        delay = rng.randrange(0, 41)
+        cycles = (1, 4, 24)[number % 3]
+        if number % 4 < 2:
+            p.reset_access(register, value, delay, cycles, write=True, before=reset_value, after=value)
+        else:
+            p.write(register, value)
+            p.reset_access(register, 0, delay, cycles, write=False, before=value, after=reset_value)
+        p.write(register, reset_value)
+
+    # A connection read met by the reset. Performed after it, the read waits
+    # for the init sweep and returns 0, and ID is then served at once.
+    flow_key = make_key(address('10.1.77.7'), SERVER_B, 45500, 7100, 17, 5, 1, 64)
+    tuple_value = canonical(flow_key)[0]
+    place = conn_address(0, conn_hash(0, tuple_value), 1)
+    for delay, cycles in ((2, 4), (9, 4), (17, 4), (30, 4), (20, 1), (23, 1), (26, 1), (29, 1), (32, 1), (35, 1)):
+        p.table_write(place, conn_entry(tuple_value, 0, STATE_NEW, 0))
+        p.reset_access(place, 0, delay, cycles, write=False, before=tuple_value & 0xFFFFFFFF, after=0, id_timeout=10)
+        p.read(place)
+
+    # CORE_RESET cleared by a STATUS write whose request rose before the core
+    # left reset stays set, whether the write was performed before the reset
+    # or again after it.
+    p.phase(8)
+    for number in range(20):
+        status = STATUS_CORE_RESET | STATUS_TABLES_CLEARED
+        if number < 16:
+            p.reset_access(REG_STATUS, STATUS_CORE_RESET, rng.randrange(0, 15), 2 + number % 4, write=True,
+                           before=status, after=status)
+        else:
+            p.reset_access(REG_STATUS, STATUS_CORE_RESET, number - 15, 5, write=True, before=status, after=status,
+                           in_reset=True)
+    p.write(REG_STATUS, STATUS_CORE_RESET)
+    p.read(REG_STATUS, expect=STATUS_TABLES_CLEARED)
     p.end()
     return p
 
@@ -1378,7 +1464,8 @@ def run_rule_load(rng):
 def run_flow(rng):
     p = Program('flow')
     p.notes.append('Back-to-back keys of one flow in both directions, shared buckets, verdict rule cases, '
-                   'and a register write against keys in flight.')
+                   'a register write against keys in flight, CONFIG writes against new flows, and the credit '
+                   'after a full FIFO.')
     p.horizon()
     wait_init(p)
     masks = service_setup(p, DENY)
@@ -1557,6 +1644,57 @@ def run_flow(rng):
     p.sync()
     p.write(REG_CONFIG, DENY)
     p.check_counters()
+
+    # New flows, one key per slot, while CONFIG changes between deny and track
+    # at random moments. A key answered with track must have inserted its
+    # entry and a denied one must have left none. Each flow has buckets of
+    # its own, so the insert lands in way 0 of sub-table 0. The counters are
+    # not followed from here on.
+    p.phase(7)
+    taken = [{bucket for subtable, bucket, way in p.model.conn if subtable == s} for s in range(2)]
+    denying = copy.deepcopy(p.model)
+    denying.default_action = DENY
+    tracking = copy.deepcopy(p.model)
+    tracking.default_action = TRACK
+    for _ in range(3):
+        flows = []
+        while len(flows) < 64:
+            key = make_key(random_client(rng, '10.12'), address('172.16.40.%d' % rng.randrange(1, 255)),
+                           rng.randrange(1024, 65536), rng.randrange(7100, 7200), 17, 12, 3, 64)
+            tuple_value = canonical(key)[0]
+            buckets = [conn_hash(subtable, tuple_value) for subtable in range(2)]
+            if buckets[0] in taken[0] or buckets[1] in taken[1]:
+                continue
+            _, detail = copy.deepcopy(tracking).lookup(key)
+            assert detail['rule'] is None and detail['conn_hit'] is None
+            assert detail['inserted'] == (0, buckets[0], 0)
+            taken[0].add(buckets[0])
+            taken[1].add(buckets[1])
+            flows.append((key, buckets, tuple_value))
+        p.write(REG_CONFIG, DENY)
+        tags = [p.key_either(key, copy.deepcopy(denying), copy.deepcopy(tracking)) & 0xFF for key, _, _ in flows]
+        for value in (TRACK, DENY, TRACK, DENY):
+            p.wait(rng.randrange(0, 9))
+            p.write(REG_CONFIG, value, concurrent=True)
+        p.sync()
+        for tag, (key, buckets, tuple_value) in zip(tags, flows):
+            p.emit(OP_INSERT_CHECK, address=conn_address(0, buckets[0], 0), data=tuple_value & 0xFFFFFFFF, count=tag)
+            p.read(conn_address(0, buckets[0], 1))
+            p.read(conn_address(1, buckets[1], 0))
+            p.read(conn_address(1, buckets[1], 1))
+
+    # One verdict leaves a full FIFO, alternately at the edge that ends the
+    # second and the first cycle of a slot, and key_ready must rise in the
+    # next first cycle
+    p.phase(8)
+    p.emit(OP_CREDIT_CHECK, data=1)
+    p.ready_pattern(3)
+    for _ in range(32):
+        p.key(make_key(random_client(rng, '10.13'), SERVER_B, rng.randrange(1024, 65536), 9999, 17, 3, 2, 64))
+    p.wait(800)
+    p.ready_pattern(0)
+    p.sync()
+    p.emit(OP_CREDIT_CHECK, data=0)
     p.end()
     return p
 
@@ -1921,12 +2059,13 @@ def run_tap_bist(rng):
     p.tap_dr(17, 0, 0x00001)
     p.tap_ir(IR_BYPASS)
 
-    # A second run from idle reports the same status
+    # A second run from idle reports the same status. Its Update-IR and the
+    # first capture that shows done bound the power window of March C-.
     p.phase(4)
-    p.tap_ir(IR_MBIST_RUN)
+    p.tap_ir(IR_MBIST_RUN, figure=True)
     p.emit(OP_POLL, address=REG_STATUS, data=STATUS_BIST_ACTIVE, mask=STATUS_BIST_ACTIVE, count=100)
     p.tap_ir(IR_MBIST_STATUS)
-    p.emit(OP_TAP_POLL, address=600, data=0, count=20)
+    p.emit(OP_TAP_POLL, flags=POLL_FIGURE_END, address=0, data=0, count=80)
     p.tap_ir(IR_IDCODE)
     p.tap_dr(32, 0, IDCODE)
     p.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED,
@@ -2070,8 +2209,138 @@ def run_bist_trst(rng):
     return p
 
 
+# RUN: BIST RUNS STARTED AGAIN
+BIST_IDLE = STATUS_BIST_ACTIVE | STATUS_INIT_BUSY
+BIST_LEFT = STATUS_TABLES_CLEARED | BIST_IDLE
+
+
+def bist_leave(program, tlr=False):
+    """Leave BIST mode and wait until the exit sweep has ended.
+
+    TABLES_CLEARED is cleared first, so that only this exit's sweep sets it again.
+    """
+    program.write(REG_STATUS, STATUS_TABLES_CLEARED, concurrent=True)
+    if tlr:
+        program.tap_tlr()
+    else:
+        program.tap_ir(IR_BYPASS)
+    bist_left(program)
+
+
+def bist_left(program):
+    """Wait until the exit sweep of the last run has ended."""
+    program.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED, mask=BIST_LEFT, count=200)
+    program.model.clear_tables()
+
+
+def run_bist_rerun(rng):
+    """BIST runs started again from every state of the one before, and the TAP update edge.
+
+    Every MBIST_STATUS capture is judged by the bench against the runs that the TAP
+    pins started: 17'h00000 until a done that comes at least 5,120 clk cycles after
+    Update-IR of MBIST_RUN. With no rules and CONFIG permit, every key is permitted
+    whatever BIST leaves in the tables, so keys can wait through any run.
+    """
+    p = Program('bist_rerun')
+    p.notes.append('BIST runs started again during the exit sweep, while done, mid-run and during entry; '
+                   'key_ready between runs; TCK stopped in Update-IR and Test-Logic-Reset.')
+    p.watchdog(400000)
+    wait_init(p)
+    p.write(REG_STATUS, STATUS_CORE_RESET | STATUS_TABLES_CLEARED)
+    p.write(REG_CONFIG, PERMIT)
+
+    def permitted():
+        return make_key(random_client(rng, '10.14'), SERVER_B, rng.randrange(1024, 65536), 7300, 17, 3, 2, 64)
+
+    def start_and_poll(polls=70):
+        p.tap_ir(IR_MBIST_RUN)
+        p.tap_ir(IR_MBIST_STATUS)
+        p.emit(OP_TAP_POLL, flags=POLL_SEE_BUSY, address=0, data=0, count=polls)
+
+    # A complete run, then a new one loaded at once after BYPASS, in its exit sweep
+    p.phase(1)
+    start_and_poll()
+    p.tap_ir(IR_BYPASS)
+    start_and_poll()
+
+    # MBIST_RUN loaded again while BIST mode is set, once after done and once
+    # 2,260 cycles into a run
+    p.phase(2)
+    start_and_poll()
+    bist_leave(p)
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_ir(IR_MBIST_STATUS)
+    p.tap_idle(385)
+    start_and_poll()
+
+    # A run left during its entry by tap_trst_n, 10 to 22 clk cycles after
+    # Update-IR. The run never finished, so the status reads 0.
+    p.phase(3)
+    bist_leave(p)
+    for delay in (10, 22, 16, 13, 19):
+        p.write(REG_STATUS, STATUS_TABLES_CLEARED)
+        p.tap_ir(IR_MBIST_RUN)
+        p.emit(OP_TAP_RESET, count=3, mask=delay)
+        bist_left(p)
+        p.tap_ir(IR_MBIST_STATUS)
+        p.tap_dr(17, 0, 0)
+        if delay == 22:
+            start_and_poll()
+            bist_leave(p)
+
+    # Runs left by BYPASS or by Test-Logic-Reset and loaded again 50 to 320
+    # clk cycles later, in the exit sweep, with a key offered in every cycle.
+    # key_ready must stay low until the exit sweep of the new run has ended.
+    p.phase(4)
+    for _ in range(60):
+        p.key(permitted())
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_idle(130)
+    for number in range(14):
+        if number % 2:
+            p.tap_tlr()
+        else:
+            p.tap_ir(IR_BYPASS)
+        p.tap_idle(round(number * 45 / 13))
+        p.tap_ir(IR_MBIST_RUN)
+        p.tap_idle(130)
+    bist_leave(p)
+    p.sync()
+
+    # TCK stopped low after the falling edge in Update-IR of MBIST_RUN, with
+    # keys offered: BIST is entered and the run ends while TCK stands, so the
+    # first read after TCK starts again shows done. Then BYPASS and
+    # Test-Logic-Reset, each with TCK stopped, end a run.
+    p.phase(5)
+    for _ in range(40):
+        p.key(permitted())
+    p.tap_ir(IR_MBIST_RUN, stop=7000, status=STATUS_BIST_ACTIVE, status_mask=STATUS_BIST_ACTIVE)
+    p.tap_ir(IR_MBIST_STATUS)
+    p.tap_dr(17, 0, 0x00001)
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_idle(20)
+    p.write(REG_STATUS, STATUS_TABLES_CLEARED, concurrent=True)
+    p.tap_ir(IR_BYPASS, stop=7000, status=STATUS_TABLES_CLEARED, status_mask=BIST_LEFT)
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_ir(IR_MBIST_STATUS)
+    p.tap_idle(20)
+    p.write(REG_STATUS, STATUS_TABLES_CLEARED, concurrent=True)
+    p.tap_tlr(stop=7000, status=STATUS_TABLES_CLEARED, status_mask=BIST_LEFT)
+    p.sync()
+    p.model.clear_tables()
+    p.tap_ir(IR_MBIST_STATUS)
+    p.tap_dr(17, 0, 0)
+    p.tap_ir(IR_BYPASS)
+    for _ in range(10):
+        p.key(permitted())
+    p.end()
+    return p
+
+
 # RUN: BIST WITH FAULTY MACROS
-FAULT_MASKS = (0xFFFF, 0x00FF, 0x0F0F, 0x3333, 0x5555)
+RERUN_TCK = [(50, offset, 70) for offset in range(22)] + [(200, offset, 30) for offset in range(3)] \
+    + [(1000, offset, 10) for offset in range(2)]
+FAULT_MASKS = (0xFFFF, 0x00FF, 0x0F0F, 0x3333, 0x5555) + (0x0800,) * (len(RERUN_TCK) + 1)
 FAULT_PLUSARG = '+sram_faults=' + ','.join('%04x' % mask for mask in FAULT_MASKS)
 
 
@@ -2080,13 +2349,16 @@ def run_bist_fault(rng):
 
     The first run has every macro faulty. The four after it give each macro its
     own pattern of four flags, so a status bit that reports another macro shows.
-    The bench takes the masks from the same plusarg as the SRAM model.
+    The runs after those have SRAM 11 faulty and each starts in the exit sweep of
+    the one before. The bench takes the masks from the same plusarg as the SRAM
+    model.
     """
     p = Program('bist_fault')
     p.notes.append('BIST runs with stuck read bits in chosen macros; needs %s.' % FAULT_PLUSARG)
     wait_init(p)
+    p.watchdog(600000)
     masks = service_setup(p, PERMIT)
-    for mask in FAULT_MASKS:
+    for mask in FAULT_MASKS[:5]:
         p.tap_ir(IR_MBIST_RUN)
         p.emit(OP_POLL, address=REG_STATUS, data=STATUS_BIST_ACTIVE, mask=STATUS_BIST_ACTIVE, count=100)
         p.tap_ir(IR_MBIST_STATUS)
@@ -2095,6 +2367,25 @@ def run_bist_fault(rng):
         p.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED,
                mask=STATUS_TABLES_CLEARED | STATUS_INIT_BUSY | STATUS_BIST_ACTIVE, count=200)
     p.model.clear_tables()
+
+    # SRAM 11 faulty in every run from here. Each run is loaded again in the
+    # exit sweep of the one before, and its status is polled without a pause
+    # from a start that moves by one TCK cycle per run, then with TCK at 5 MHz
+    # and 1 MHz. Done may show only with the flags of its own run.
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_ir(IR_MBIST_STATUS)
+    p.emit(OP_TAP_POLL, flags=POLL_FAULTS, address=0, count=70)
+    for period, offset, polls in RERUN_TCK:
+        p.tck_period(period)
+        p.tap_ir(IR_BYPASS)
+        p.tap_idle(offset)
+        p.tap_ir(IR_MBIST_RUN)
+        p.tap_ir(IR_MBIST_STATUS)
+        p.emit(OP_TAP_POLL, flags=POLL_FAULTS | POLL_SEE_BUSY, address=0, count=polls)
+    p.tck_period(50)
+    p.tap_ir(IR_BYPASS)
+    p.emit(OP_POLL, address=REG_STATUS, data=STATUS_TABLES_CLEARED,
+           mask=STATUS_TABLES_CLEARED | STATUS_INIT_BUSY | STATUS_BIST_ACTIVE, count=200)
 
     # The faults act in BIST only, so traffic afterwards is clean
     p.write_rule(1, rule_key(masks, 1, make_key(0, SERVER, 0, 80, 6)), 5, DENY)
@@ -2117,6 +2408,7 @@ RUNS = {
     'tap_bist': run_tap_bist,
     'bist_trst': run_bist_trst,
     'bist_fault': run_bist_fault,
+    'bist_rerun': run_bist_rerun,
 }
 
 

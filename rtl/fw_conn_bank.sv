@@ -172,10 +172,10 @@ module fw_conn_bank (
   assign mismatch[0] = |byte_mismatch[7:0];
   assign mismatch[1] = |byte_mismatch[15:8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= '0;
-    end else if (collar_clear) begin
+  // The fail flags have no reset, so that a core reset, which clears done,
+  // leaves a TAP that still sees the old done reading that run's flags.
+  always_ff @(posedge clk) begin
+    if (collar_clear) begin
       bist_fail <= '0;
     end else if (check_gathered) begin
       bist_fail <= bist_fail | mismatch;

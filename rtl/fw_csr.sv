@@ -11,6 +11,7 @@ module fw_csr #(
   input  logic         request_write,          // reg_clk domain, held while request_level is high
   input  logic [15:0]  request_address,
   input  logic [31:0]  request_write_data,
+  input  logic         request_after_reset,
   output logic         acknowledge_level,
   output logic [31:0]  acknowledge_read_data,
 
@@ -102,6 +103,7 @@ module fw_csr #(
   logic        access_write;
   logic [15:0] access_address;
   logic [31:0] access_data;
+  logic        access_after_reset;
 
   fw_clock_gate u_capture_gate (
     .clk         (clk),
@@ -115,10 +117,12 @@ module fw_csr #(
       access_write <= 1'b0;
       access_address <= '0;
       access_data <= '0;
+      access_after_reset <= 1'b0;
     end else begin
       access_write <= request_write;
       access_address <= request_address;
       access_data <= request_write_data;
+      access_after_reset <= request_after_reset;
     end
   end
 
@@ -423,6 +427,9 @@ module fw_csr #(
   assign status_write = register_write && is_register && (access_address[2:0] == 3'd1);
 
   // Set wins over a write-one-to-clear in the same cycle, so no event is lost.
+  // A write whose request was raised before the core left reset, such as one
+  // performed again after the reset, leaves CORE_RESET set, so software that
+  // cleared it earlier still sees the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tables_cleared <= 1'b0;
@@ -434,7 +441,7 @@ module fw_csr #(
       end else if (status_write && access_data[1]) begin
         tables_cleared <= 1'b0;
       end
-      if (status_write && access_data[2]) begin
+      if (status_write && access_data[2] && access_after_reset) begin
         core_reset <= 1'b0;
       end
       if (commit_error_set) begin

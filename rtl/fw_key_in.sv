@@ -50,15 +50,16 @@ module fw_key_in (
 
   // READY
   // Ready is registered for the output budget, so it is decided in the phase-1
-  // cycle ahead of the slot, when no accept can change the credit count. The
-  // tracker's claim is itself a register and only masks the result.
+  // cycle ahead of the slot, when no accept can change the credit count. A
+  // verdict leaving at the edge that opens the slot already returns its
+  // credit. The tracker's claim is itself a register and only masks the result.
   logic slot_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_open <= 1'b0;
     end else begin
-      slot_open <= slot_phase && !init_busy && !bist_quiesce && (credits_used < 4'd8);
+      slot_open <= slot_phase && !init_busy && !bist_quiesce && ((credits_used < 4'd8) || verdict_pop);
     end
   end
 

@@ -4,6 +4,8 @@ module fw_mbist (
   input  logic        rst_n,
 
   input  logic        bist_mode_tck,        // tap_tck domain
+  input  logic        run_request_tck,      // tap_tck domain
+  output logic        run_acknowledge,
   output logic        bist_quiesce,
   input  logic        pipe_idle,
 
@@ -35,6 +37,33 @@ module fw_mbist (
     .q     (bist_mode)
   );
 
+  // RUN REQUEST
+  // A rising request clears done and starts a run, after the exit if one is
+  // under way. The acknowledge rises a cycle after done clears, which the TAP
+  // relies on.
+  logic run_request;
+  logic request_seen;
+  logic run_start;
+
+  fw_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (run_request_tck),
+    .q     (run_request)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      run_acknowledge <= 1'b0;
+    end else begin
+      request_seen <= run_request;
+      run_acknowledge <= request_seen;
+    end
+  end
+
+  assign run_start = run_request && !request_seen;
+
   // SEQUENCE STATE
   typedef enum logic [3:0] {
     OFF,
@@ -55,6 +84,7 @@ module fw_mbist (
   logic        guard_done;
   logic        exiting;
   logic        abort;
+  logic        restart;
 
   // Every guard state lasts eight cycles. That covers the collar's register
   // stage on each side of an A_BIST_EN change, and the five cycles from the
@@ -62,6 +92,10 @@ module fw_mbist (
   assign guard_done = (guard == 3'd7);
   assign exiting = (state == STOP) || (state == LEAVE) || (state == SWEEP_START) || (state == SWEEP);
   assign abort = !bist_mode && (state != OFF) && !exiting;
+
+  // A request during the March or after it goes back to the ENTER guard,
+  // which lets the last read's flag settle before the flags clear.
+  assign restart = run_start && ((state == RUN) || (state == FLUSH) || (state == DONE));
 
   // MARCH C- COUNTERS
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
@@ -92,6 +126,8 @@ module fw_mbist (
       guard <= '0;
       if (abort) begin
         state <= STOP;
+      end else if (restart) begin
+        state <= ENTER;
       end else begin
         case (state)
           OFF: begin
@@ -183,9 +219,11 @@ module fw_mbist (
       bist_done <= 1'b0;
       init_request <= 1'b0;
     end else begin
-      if ((state == OFF) && bist_mode) begin
+      // An exit sweep that ends with BIST mode set again leads straight into
+      // the next entry, so key_ready stays low from the request on.
+      if (run_start || ((state == OFF) && bist_mode)) begin
         bist_quiesce <= 1'b1;
-      end else if ((state == SWEEP) && !init_busy) begin
+      end else if (((state == OFF) || ((state == SWEEP) && !init_busy)) && !bist_mode) begin
         bist_quiesce <= 1'b0;
       end
 
@@ -197,7 +235,7 @@ module fw_mbist (
 
       bist_clear <= (state == ENTER) && guard_done && !abort;
 
-      if ((state == ENTER) && guard_done && !abort) begin
+      if (run_start || ((state == OFF) && bist_mode)) begin
         bist_done <= 1'b0;
       end else if ((state == FLUSH) && guard_done && !abort) begin
         bist_done <= 1'b1;

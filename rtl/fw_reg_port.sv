@@ -2,6 +2,7 @@
 module fw_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,            // synchronized reg_clk reset
+  input  logic        core_rst_n,           // core reset, released in reg_clk
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -15,6 +16,7 @@ module fw_reg_port (
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [31:0] request_write_data,
+  output logic        request_after_reset,
   input  logic        acknowledge_level,    // clk domain
   input  logic [31:0] acknowledge_read_data // clk domain, stable while acknowledge_level is high
 );
@@ -34,23 +36,50 @@ module fw_reg_port (
   );
 
   // HANDSHAKE
+  // An acknowledge level raised before a core reset can still be in the
+  // synchronizer when the core is reset. No response is taken until the core
+  // reset has been released here for two edges, by which time the synchronizer
+  // holds only levels sampled after the reset was asserted. The request stays
+  // raised, so the core performs the access again once it is out of reset.
   logic accept;
   logic respond;
+  logic answer_rst_n;
 
   assign accept = reg_req && !request_level && !reg_ack && !acknowledge_sync;
-  assign respond = request_level && acknowledge_sync;
+  assign respond = request_level && acknowledge_sync && core_rst_n;
+  assign answer_rst_n = reg_rst_n && core_rst_n;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request_level <= 1'b0;
+    end else if (accept) begin
+      request_level <= 1'b1;
+    end else if (respond) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  // A core reset clears the acknowledge at once. An acknowledge cut short that
+  // way is not seen by the master, which holds its request, so the access is
+  // taken again and performed after the reset.
+  always_ff @(posedge reg_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      if (accept) begin
-        request_level <= 1'b1;
-      end else if (respond) begin
-        request_level <= 1'b0;
-      end
       reg_ack <= respond;
+    end
+  end
+
+  // REQUEST AGE
+  // Set once reg_req has been seen low with the core out of reset, so it marks
+  // a request raised after the core reset. It changes only while no request
+  // is raised, or together with a core reset, so the core samples it with the
+  // request address.
+  always_ff @(posedge reg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_after_reset <= 1'b0;
+    end else if (!reg_req && !request_level) begin
+      request_after_reset <= 1'b1;
     end
   end
 
@@ -87,8 +116,8 @@ module fw_reg_port (
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge read_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
       reg_rdata <= '0;
     end else begin
       reg_rdata <= return_data ? acknowledge_read_data : '0;

@@ -203,10 +203,10 @@ module fw_rule_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= '0;
-    end else if (bist_clear) begin
+  // The fail flags have no reset, so that a core reset, which clears done,
+  // leaves a TAP that still sees the old done reading that run's flags.
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
       bist_fail <= '0;
     end else if (check_gathered) begin
       bist_fail[0] <= bist_fail[0] || (|byte_mismatch[7:0]);

@@ -15,7 +15,7 @@ module fw_rule_merge #(
 
   output logic                  result_valid,        // E5
   output logic                  rule_hit,
-  output logic [1:0]            rule_action,         // reserved code already mapped to deny
+  output logic [1:0]            rule_action,         // default action on a miss, reserved code mapped to deny
   output logic [10:0]           rule_index,          // zero without a hit
   output logic                  meter_request,
   output logic [METERS-1:0]     meter_select,
@@ -85,7 +85,15 @@ module fw_rule_merge #(
     end
   end
 
-  assign track_selected = any_hit ? (action_selected == 2'd2) : (default_action == 2'd2);
+  // DEFAULT ACTION
+  // CONFIG is read here alone, and the verdict takes the miss action from
+  // rule_action, so a key sees one default action for its insert and verdict.
+  logic [1:0] default_mapped;
+  logic [1:0] base_selected;
+
+  assign default_mapped = (default_action == 2'd3) ? 2'd0 : default_action;
+  assign base_selected = any_hit ? action_selected : default_mapped;
+  assign track_selected = (base_selected == 2'd2);
 
   // RESULT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,7 +113,7 @@ module fw_rule_merge #(
   end
 
   always_ff @(posedge clk) begin
-    rule_action <= action_selected;
+    rule_action <= base_selected;
     rule_index <= index_selected;
   end
 

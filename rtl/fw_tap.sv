@@ -11,6 +11,8 @@ module fw_tap #(
 
   output logic        test_mode,
   output logic        bist_mode,
+  output logic        run_request,
+  input  logic        run_acknowledge,      // clk domain
   input  logic        bist_done,            // clk domain
   input  logic [15:0] bist_fail_flags       // clk domain, stable once bist_done is set
 );
@@ -88,9 +90,12 @@ module fw_tap #(
     end
   end
 
-  // BIST mode survives a switch between MBIST_RUN and MBIST_STATUS, so that
-  // polling the status does not abort a run.
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // The IR and mode registers update on the falling edge in Update-IR and
+  // Test-Logic-Reset, as IEEE 1149.1 has it, so a tester that stops TCK low
+  // there already runs the new instruction. BIST mode survives a switch
+  // between MBIST_RUN and MBIST_STATUS, so that polling the status does not
+  // abort a run.
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       instruction <= INSTRUCTION_IDCODE;
       test_mode_register <= 1'b0;
@@ -112,15 +117,42 @@ module fw_tap #(
     .X (test_mode)
   );
 
-  // DONE SYNCHRONIZER
+  // RUN REQUEST
+  // Every Update-IR of MBIST_RUN raises the request, and MBIST_STATUS hides
+  // done until the core acknowledges it. The core clears done a clk cycle
+  // before it raises the acknowledge, so the done seen after the acknowledge
+  // belongs to the new run. The handshake ends within seven TCK cycles while
+  // TCK is at most a quarter of clk, and the next Update-IR is nine away.
+  logic acknowledge_sync;
   logic done_sync;
+  logic status_done;
 
+  fw_sync u_acknowledge_sync (
+    .clk   (tap_tck),
+    .rst_n (tap_trst_n),
+    .d     (run_acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      run_request <= 1'b0;
+    end else if ((state == UPDATE_IR) && (instruction_shift == INSTRUCTION_MBIST_RUN)) begin
+      run_request <= 1'b1;
+    end else if (acknowledge_sync) begin
+      run_request <= 1'b0;
+    end
+  end
+
+  // DONE SYNCHRONIZER
   fw_sync u_done_sync (
     .clk   (tap_tck),
     .rst_n (tap_trst_n),
     .d     (bist_done),
     .q     (done_sync)
   );
+
+  assign status_done = done_sync && !run_request;
 
   // DATA REGISTERS
   // One shift register serves every instruction. TDI enters at bit 31 for
@@ -144,7 +176,7 @@ module fw_tap #(
       capture_value = IDCODE;
     end
     if (select_status) begin
-      capture_value[16:0] = {bist_fail_flags & {16{done_sync}}, done_sync};
+      capture_value[16:0] = {bist_fail_flags & {16{status_done}}, status_done};
     end
   end
 

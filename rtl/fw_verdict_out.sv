@@ -2,11 +2,10 @@
 module fw_verdict_out (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  default_action,
 
   input  logic        result_valid,       // E5
   input  logic        rule_hit,
-  input  logic [1:0]  rule_action,
+  input  logic [1:0]  rule_action,        // default action on a miss
   input  logic [10:0] rule_index,
   input  logic        conn_hit,           // E5
   input  logic        meter_exceeded,     // S6, combinational
@@ -28,14 +27,10 @@ module fw_verdict_out (
   logic [23:0] verdict;
 
   always_comb begin
-    if (rule_hit) begin
-      base_action = rule_action;
-    end else if (conn_hit) begin
+    if (conn_hit && !rule_hit) begin
       base_action = 2'd1;
-    end else if (default_action == 2'd3) begin
-      base_action = 2'd0;
     end else begin
-      base_action = default_action;
+      base_action = rule_action;
     end
   end
 

@@ -48,6 +48,16 @@ module nunatak_fw #(
     .sync_rst_n (port_rst_n)
   );
 
+  // core reset as seen by the register port
+  logic port_core_rst_n;
+
+  fw_reset_sync u_reset_sync_core_port (
+    .clk        (reg_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (port_core_rst_n)
+  );
+
   // CONFIGURATION AND STATUS
   logic [119:0]      mask [4];
   logic [3:0][119:0] field_mask;
@@ -68,6 +78,7 @@ module nunatak_fw #(
   logic        request_write;
   logic [15:0] request_address;
   logic [31:0] request_write_data;
+  logic        request_after_reset;
   logic        acknowledge_level;
   logic [31:0] acknowledge_read_data;
 
@@ -109,6 +120,8 @@ module nunatak_fw #(
   logic        bist_done;
   logic [15:0] bist_fail_flags;
   logic        bist_mode;
+  logic        run_request;
+  logic        run_acknowledge;
   logic        pipe_idle;
   logic        tracker_idle;
 
@@ -125,6 +138,7 @@ module nunatak_fw #(
   fw_reg_port u_reg_port (
     .reg_clk               (reg_clk),
     .reg_rst_n             (port_rst_n),
+    .core_rst_n            (port_core_rst_n),
     .scan_en               (scan_en),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
@@ -136,6 +150,7 @@ module nunatak_fw #(
     .request_write         (request_write),
     .request_address       (request_address),
     .request_write_data    (request_write_data),
+    .request_after_reset   (request_after_reset),
     .acknowledge_level     (acknowledge_level),
     .acknowledge_read_data (acknowledge_read_data)
   );
@@ -150,6 +165,7 @@ module nunatak_fw #(
     .request_write         (request_write),
     .request_address       (request_address),
     .request_write_data    (request_write_data),
+    .request_after_reset   (request_after_reset),
     .acknowledge_level     (acknowledge_level),
     .acknowledge_read_data (acknowledge_read_data),
     .mask                  (mask),
@@ -483,7 +499,6 @@ module nunatak_fw #(
   fw_verdict_out u_verdict_out (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .default_action       (default_action),
     .result_valid         (result_valid),
     .rule_hit             (rule_hit),
     .rule_action          (rule_action),
@@ -509,6 +524,8 @@ module nunatak_fw #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .bist_mode_tck     (bist_mode),
+    .run_request_tck   (run_request),
+    .run_acknowledge   (run_acknowledge),
     .bist_quiesce      (bist_quiesce),
     .pipe_idle         (pipe_idle),
     .bist_enable       (bist_enable),
@@ -538,6 +555,8 @@ module nunatak_fw #(
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .bist_mode       (bist_mode),
+    .run_request     (run_request),
+    .run_acknowledge (run_acknowledge),
     .bist_done       (bist_done),
     .bist_fail_flags (bist_fail_flags)
   );

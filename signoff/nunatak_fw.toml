@@ -4,9 +4,10 @@ design = "design.json"
 [vars]
 stage = "6_final"                  # -D stage=3_5_place_dp judges the placed database
 variant = "base"                   # -D variant=NAME judges another flow variant
-workload = "test=tap_bist"         # bench run whose activity gives power and IR drop: of the
-                                   # traffic run and the BIST run the one with more power
-                                   # (78.59 against 67.07 mW on R9, runs I1 and F1)
+workload = "test=tap_bist"         # bench run and window whose activity gives power and IR
+power_from = "bist_start_ns"       # drop: March C- in the BIST run, or the sustained stream
+power_to = "bist_end_ns"           # of the traffic run (test=workload, workload_start_ns to
+                                   # workload_end_ns), whichever has more power
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nunatak_fw/base/1_2_yosys.v"
@@ -40,6 +41,8 @@ sdc = ["constraints/bist.sdc"]
 # floorplan check compares them with the pins.
 [power]
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [["TopMetal1", 280.92, 5.00], ["TopMetal1", 280.92, 1912.72], ["TopMetal1", 856.26, 5.00], ["TopMetal1", 856.26, 1912.72], ["TopMetal1", 1431.62, 5.00], ["TopMetal1", 1431.62, 1912.72], ["TopMetal1", 2006.96, 5.00], ["TopMetal1", 2006.96, 1912.72], ["TopMetal1", 2582.32, 5.00], ["TopMetal1", 2582.32, 1912.72]]
 sources.VSS = [["TopMetal1", 294.42, 5.00], ["TopMetal1", 294.42, 1912.72], ["TopMetal1", 869.76, 5.00], ["TopMetal1", 869.76, 1912.72], ["TopMetal1", 1445.12, 5.00], ["TopMetal1", 1445.12, 1912.72], ["TopMetal1", 2020.46, 5.00], ["TopMetal1", 2020.46, 1912.72], ["TopMetal1", 2595.82, 5.00], ["TopMetal1", 2595.82, 1912.72]]
 
@@ -58,34 +61,34 @@ reason = "scan lockup latches at each end of the reg_clk run inside its chain, w
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_csr.acknowledge_level", "u_tap.bist_mode", "u_mbist.bist_done"]
-reason = "register-port request and acknowledge levels, BIST mode into clk and BIST done into tap_tck, each through a two-flop synchronizer"
+from = ["u_reg_port.request_level", "u_csr.acknowledge_level", "u_tap.bist_mode", "u_tap.run_request", "u_mbist.bist_done", "u_mbist.run_acknowledge"]
+reason = "register-port request and acknowledge levels, BIST mode and the BIST run request into clk, and BIST done and the run acknowledge into tap_tck, each through a two-flop synchronizer. The run acknowledge rises a clk cycle after done clears, so the TAP never sees the acknowledge ahead of the cleared done"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.request_address", "u_reg_port.request_write_data", "u_reg_port.request_write"]
-reason = "held by the register port while its request level is high, and sampled by the core only after the synchronized request"
+from = ["u_reg_port.request_address", "u_reg_port.request_write_data", "u_reg_port.request_write", "u_reg_port.request_after_reset"]
+reason = "held by the register port while its request level is high, and sampled by the core only after the synchronized request. request_after_reset can also clear while the level is high, but only as rst_n is asserted, which holds the capturing core registers in reset until two clk edges after the release"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.acknowledge_read_data"]
-reason = "held by the core while its acknowledge level is high, and sampled by the register port only after the synchronized acknowledge"
+reason = "held by the core while its acknowledge level is high, and sampled by the register port only after the synchronized acknowledge. The port takes no acknowledge until two reg_clk edges after a core reset is released, when its synchronizer holds only levels raised after the reset, so data cleared by the reset is never sampled"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_rule[*].u_bank.bist_fail", "g_conn[*].u_bank.bist_fail"]
-reason = "sticky fail flags, stable once BIST is done, which the TAP captures into MBIST_STATUS only after it sees the synchronized done"
+reason = "sticky fail flags, which change only while done is 0: they clear at the end of a run's entry and are set during the March, and a core reset leaves them. The TAP raises its run request at the Update-IR and captures the flags into MBIST_STATUS only while its synchronized done is 1 and that request has been acknowledged"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously and released through the domain's reset synchronizer"
+reason = "asserted asynchronously and released through a reset synchronizer in each domain it resets (rst_n in clk, and in reg_clk for the register port's acknowledge; reg_rst_n in reg_clk)"
 
 [[crossing]]
 scheme = "other"
 from = ["tap_trst_n"]
-reason = "TRST resets the TAP controller, IR and mode registers directly, as IEEE 1149.1 allows, and the tester releases it with TCK stopped"
+reason = "TRST resets the TAP controller, IR, mode registers and run request directly, as IEEE 1149.1 allows, and the tester releases it with TCK stopped"
 
 [[crossing]]
 scheme = "other"

@@ -95,7 +95,8 @@ module mbist_tap_tb;
   endtask
 
   // From Run-Test/Idle back to Run-Test/Idle. The counters are taken at the
-  // rising edge that leaves Update-IR, where the new instruction takes effect.
+  // rising edge that leaves Update-IR, half a TCK cycle after the new
+  // instruction took effect.
   task automatic tap_ir(input logic [3:0] instruction, output longint tck_at, output longint clk_at);
     logic [63:0] captured;
     tap_move(1'b1);                                  // Select-DR

@@ -26,13 +26,20 @@
     end
   end
 
+  // A program can slow TCK down, and can stop it low after a falling edge.
+  real tck_half_ns;
+  bit  tck_stopped;
+
   initial begin
     tap_tck = 1'b0;
+    tck_half_ns = 25.0;
+    tck_stopped = 1'b0;
     #11.9;
     forever begin
       tap_tck = 1'b1;
-      #25.0;
+      #(tck_half_ns);
       tap_tck = 1'b0;
-      #25.0;
+      #(tck_half_ns);
+      wait (!tck_stopped);
     end
   end

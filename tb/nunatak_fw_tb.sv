@@ -31,6 +31,12 @@ module nunatak_fw_tb;
   localparam int OP_TEST_RESET = 22;
   localparam int OP_READ_RANGE = 23;
   localparam int OP_BACKGROUND_WAIT = 24;
+  localparam int OP_TAP_TLR = 25;
+  localparam int OP_TCK_PERIOD = 26;
+  localparam int OP_WATCHDOG = 27;
+  localparam int OP_RESET_ACCESS = 28;
+  localparam int OP_CREDIT_CHECK = 29;
+  localparam int OP_INSERT_CHECK = 30;
 
   localparam logic [7:0] KEY_ALT_SWITCH = 8'h01;
   localparam logic [7:0] KEY_ALT_PHASE = 8'h02;
@@ -38,6 +44,7 @@ module nunatak_fw_tb;
   localparam logic [7:0] KEY_MEASURE = 8'h08;
   localparam logic [7:0] KEY_BACK_TO_BACK = 8'h10;
   localparam logic [7:0] KEY_UNCHECKED = 8'h20;
+  localparam logic [7:0] KEY_EITHER = 8'h40;
 
   localparam int INIT_CYCLES = 512;                  // init sweep, one word of every SRAM per cycle
   localparam int LATENCY_CYCLES = 6;                 // accept to verdict_valid into an empty FIFO
@@ -45,8 +52,41 @@ module nunatak_fw_tb;
   localparam int REG_TIMEOUT = 4000;                 // reg_clk cycles for one access
   localparam int BACKGROUND_TIMEOUT = 20000;         // reg_clk cycles for one access waiting out BIST
   localparam int SYNC_TIMEOUT = 50000;               // clk cycles
-  localparam int MAX_ERRORS = 20;
   localparam logic [15:0] REG_TIME = 16'h0003;
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0001;
+  localparam int CREDITS = 8;                        // verdict FIFO entries
+  localparam int MARCH_CYCLES = 5120;                // March C- operations, one per clk cycle
+
+  // Update-IR of MBIST_RUN to key_ready low: two synchronizer edges, the
+  // quiesce register and the registered ready, with one cycle for the phase
+  // of the asynchronous edge.
+  localparam int MODE_SYNC_CYCLES = 6;
+
+  // BIST mode cleared to the end of the exit's init sweep: synchronizer,
+  // guards and the sweep itself, with margin
+  localparam int EXIT_CYCLES = INIT_CYCLES + 64;
+
+  // IEEE 1149.1 controller states
+  localparam logic [3:0] TAP_RESET = 4'd0;
+  localparam logic [3:0] TAP_IDLE = 4'd1;
+  localparam logic [3:0] TAP_SELECT_DR = 4'd2;
+  localparam logic [3:0] TAP_CAPTURE_DR = 4'd3;
+  localparam logic [3:0] TAP_SHIFT_DR = 4'd4;
+  localparam logic [3:0] TAP_EXIT1_DR = 4'd5;
+  localparam logic [3:0] TAP_PAUSE_DR = 4'd6;
+  localparam logic [3:0] TAP_EXIT2_DR = 4'd7;
+  localparam logic [3:0] TAP_UPDATE_DR = 4'd8;
+  localparam logic [3:0] TAP_SELECT_IR = 4'd9;
+  localparam logic [3:0] TAP_CAPTURE_IR = 4'd10;
+  localparam logic [3:0] TAP_SHIFT_IR = 4'd11;
+  localparam logic [3:0] TAP_EXIT1_IR = 4'd12;
+  localparam logic [3:0] TAP_PAUSE_IR = 4'd13;
+  localparam logic [3:0] TAP_EXIT2_IR = 4'd14;
+  localparam logic [3:0] TAP_UPDATE_IR = 4'd15;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_RUN = 4'b0011;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
 
   typedef logic [383:0] record_t;
 
@@ -143,12 +183,52 @@ module nunatak_fw_tb;
   logic [15:0] fault_masks [$];                      // +sram_faults, one mask per BIST entry
   int      fault_polls;
   bit      tdo_reported;
+  longint  watchdog_limit;
+  int      max_errors;                               // errors before the run stops, +max_errors
+
+  // TAP monitor, which follows the pins as IEEE 1149.1 defines them
+  logic [3:0] tap_state_seen;
+  logic [3:0] ir_shift_seen;
+  logic [3:0] instruction_seen;
+  real     ir_update_ns;                             // falling edge of the last Update-IR
+  bit      bist_mode_seen;
+  bit      bist_mode_left;                           // BIST mode was set once and is clear now
+  bit      bist_mode_cleared;                        // bist_mode_clear_ns holds a time
+  real     bist_mode_set_ns;
+  real     bist_mode_clear_ns;
+  bit      status_captured;
+  real     status_capture_ns;
+
+  // BIST status rules: done only from a run that kept BIST mode for the whole
+  // of March C-, and then sticky with the flags of that run
+  bit      run_exists;
+  real     run_start_ns;
+  real     run_stop_ns;                              // negative while the run still has BIST mode
+  bit      status_done_seen;
+  logic [15:0] status_done_flags;
+  bit      status_flags_known;
+  bit      status_accepted;                          // the last capture showed the run's own done
+  logic [15:0] status_flags_expected;
+
+  // register accesses across a core reset
+  real     reg_ack_ns;
+  real     core_reset_fall_ns;
+
+  // verdict credit and keys with either of two verdicts
+  bit      credit_check;
+  bit      slot_parity_known;
+  bit      slot_parity;                              // cycle parity of the edges that end a first cycle
+  int      credit_hold;
+  int      credit_pulses;
+  int      credit_checked;
+  logic [23:0] verdict_by_tag [256];
+  int      either_seen [2];
 
   // REPORTING
   task automatic fail(input string text);
     errors++;
     $display("ERROR %s at %0.1f ns (cycle %0d): %s", test_name, $realtime, cycle, text);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL: %0d errors in %s, run stopped", errors, test_name);
       $finish;
     end
@@ -157,14 +237,18 @@ module nunatak_fw_tb;
   `include "nunatak_fw_clocks.svh"
 
   // WATCHDOG
+  // A program may raise the limit for its long BIST sequences.
   initial begin
-    longint limit;
-    limit = 100000;
-    void'($value$plusargs("watchdog_cycles=%d", limit));
-    wait (cycle >= limit);
-    $display("ERROR %s: watchdog after %0d clk cycles", test_name, limit);
-    $display("BENCH FAIL: watchdog in %s", test_name);
-    $finish;
+    watchdog_limit = 100000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_limit));
+    forever begin
+      @(posedge clk);
+      if (cycle >= watchdog_limit) begin
+        $display("ERROR %s: watchdog after %0d clk cycles", test_name, watchdog_limit);
+        $display("BENCH FAIL: watchdog in %s", test_name);
+        $finish;
+      end
+    end
   end
 
   // KEY DRIVER AND VERDICT CHECK
@@ -175,6 +259,17 @@ module nunatak_fw_tb;
     expected = $sformatf("%06h", verdict_of(r, 0));
     if ((flags & KEY_UNCHECKED) != 0) begin
       expected = "any value (not judged)";
+      return 1'b1;
+    end
+    if ((flags & KEY_EITHER) != 0) begin
+      verdict_by_tag[r[7:0]] = seen;
+      expected = $sformatf("%06h or %06h", verdict_of(r, 0), verdict_of(r, 1));
+      if (seen == verdict_of(r, 0))
+        either_seen[0]++;
+      else if (seen == verdict_of(r, 1))
+        either_seen[1]++;
+      else
+        return 1'b0;
       return 1'b1;
     end
     if ((flags & KEY_EPOCH) != 0) begin
@@ -215,7 +310,9 @@ module nunatak_fw_tb;
   endfunction
 
   always @(posedge clk) begin
+    int outstanding;
     cycle <= cycle + 1;
+    outstanding = expect_record.size();
 
     // verdict handshake
     if (verdict_valid && !core_in_reset) begin
@@ -268,6 +365,29 @@ module nunatak_fw_tb;
     if (key_ready && key_ready_last)
       fail("key_ready high in two cycles running, outside the first cycle of a slot");
     key_ready_last = key_ready && !core_in_reset;
+
+    // key_ready and BIST mode as the TAP pins set it
+    if (key_ready && !core_in_reset) begin
+      if (bist_mode_seen && $realtime - bist_mode_set_ns > MODE_SYNC_CYCLES * clk_period)
+        fail($sformatf("key_ready high %0.1f clk cycles after Update-IR of MBIST_RUN, with BIST mode still set",
+                       ($realtime - bist_mode_set_ns) / clk_period));
+      else if (bist_mode_left && $realtime - bist_mode_clear_ns < INIT_CYCLES * clk_period)
+        fail($sformatf("key_ready high %0.1f clk cycles after BIST mode was left, inside the exit sweep",
+                       ($realtime - bist_mode_clear_ns) / clk_period));
+    end
+
+    // credit: ready in the first cycle of a slot once fewer than 8 are outstanding
+    if (key_ready && !core_in_reset) begin
+      slot_parity = cycle[0];
+      slot_parity_known = 1'b1;
+    end
+    if (credit_check && slot_parity_known && cycle[0] == slot_parity && !core_in_reset) begin
+      if (outstanding < CREDITS && !key_ready)
+        fail($sformatf("key_ready low in the first cycle of a slot with %0d verdicts and keys outstanding",
+                       outstanding));
+      else if (outstanding < CREDITS)
+        credit_checked++;
+    end
 
     // In test mode the core leaves reset at the release itself, two edges
     // earlier than through the synchronizer, and so does the first key_ready.
@@ -341,9 +461,25 @@ module nunatak_fw_tb;
     // mode 1 drops verdict_ready in about one cycle of four, mode 2 holds it low
     // for 24 cycles of every 32 so that the FIFO fills and the credit stops keys
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+    // mode 3 holds it low until 8 are outstanding, then lets one verdict go,
+    // alternately at the edge that ends the second and the first cycle of a slot
     case (ready_mode)
       0: verdict_ready <= #(clk_period * 0.15) 1'b1;
       1: verdict_ready <= #(clk_period * 0.15) ready_lfsr[1:0] != 2'b00;
+      3: begin
+        bit pulse;
+        pulse = 1'b0;
+        if (expect_record.size() == CREDITS && verdict_valid && !core_in_reset)
+          credit_hold++;
+        else
+          credit_hold = 0;
+        if (credit_hold >= 4 && slot_parity_known && (cycle[0] == slot_parity) == !credit_pulses[0]) begin
+          pulse = 1'b1;
+          credit_pulses++;
+          credit_hold = 0;
+        end
+        verdict_ready <= #(clk_period * 0.15) pulse;
+      end
       default: verdict_ready <= #(clk_period * 0.15) cycle[4:3] == 2'b11;
     endcase
   end
@@ -351,6 +487,8 @@ module nunatak_fw_tb;
   // REGISTER PORT MONITOR
   always @(posedge reg_clk) begin
     if (reg_ack) begin
+      if (!rst_n)
+        fail("reg_ack high while rst_n is low");
       if (!reg_rst_n)
         fail("reg_ack high during register-port reset");
       else if (!reg_active)
@@ -383,8 +521,10 @@ module nunatak_fw_tb;
     read_data = 32'd0;
     forever begin
       @(posedge reg_clk);
-      if (reg_ack)
+      if (reg_ack) begin
+        reg_ack_ns = $realtime;
         break;
+      end
       waited++;
       if (waited > timeout) begin
         fail($sformatf("no reg_ack for %s of %04h", write ? "write" : "read", address));
@@ -480,7 +620,9 @@ module nunatak_fw_tb;
 
   // With length 0 the scan goes from Capture straight to Exit1, so an IR
   // update loads the captured 0001 (IDCODE).
-  task automatic tap_ir(input logic [3:0] instruction, input int length, input int pause_after);
+  task automatic tap_ir(input logic [3:0] instruction, input int length, input int pause_after,
+                        input int stop_cycles = 0, input logic [31:0] status_expected = 32'd0,
+                        input logic [31:0] status_mask = 32'd0);
     logic [31:0] captured;
     tap_to_idle();
     tap_move(1'b1);                                  // Select-DR
@@ -496,7 +638,28 @@ module nunatak_fw_tb;
         fail($sformatf("IR capture shifted out %04b, expected 0001", captured[3:0]));
     end
     tap_move(1'b1);                                  // Update-IR
-    tap_move(1'b0);                                  // Run-Test/Idle
+    if (stop_cycles > 0) begin
+      @(negedge tap_tck);
+      tck_stop(1'b0, stop_cycles, status_expected, status_mask);
+      @(posedge tap_tck);                            // Run-Test/Idle
+    end else begin
+      tap_move(1'b0);                                // Run-Test/Idle
+    end
+  endtask
+
+  // TMS high from Run-Test/Idle into Test-Logic-Reset, optionally with TCK
+  // stopped after the first falling edge there
+  task automatic tap_tlr(input int stop_cycles, input logic [31:0] status_expected, input logic [31:0] status_mask);
+    tap_to_idle();
+    tap_move(1'b1);                                  // Select-DR
+    tap_move(1'b1);                                  // Select-IR
+    tap_move(1'b1);                                  // Test-Logic-Reset
+    if (stop_cycles > 0) begin
+      @(negedge tap_tck);
+      tck_stop(1'b1, stop_cycles, status_expected, status_mask);
+      @(posedge tap_tck);
+    end
+    tap_in_reset_state = 1'b1;
   endtask
 
   task automatic tap_dr(input int length, input logic [31:0] tdi, input int pause_after,
@@ -509,8 +672,11 @@ module nunatak_fw_tb;
       tap_move(1'b1);                                // Exit1-DR
     end else begin
       tap_move(1'b0);                                // Capture-DR
+      status_captured = 1'b0;
       tap_move(1'b0);                                // Shift-DR
       tap_shift(length, tdi, pause_after, tdo);
+      if (status_captured && length >= 17)
+        status_check(tdo[16:0], status_capture_ns);
     end
     tap_move(1'b1);                                  // Update-DR
     tap_move(1'b0);                                  // Run-Test/Idle
@@ -521,9 +687,140 @@ module nunatak_fw_tb;
     repeat (cycles) tap_move(1'b0);
   endtask
 
+  // TAP MONITOR
+  // The controller follows TMS at the rising edge. The instruction, and with
+  // it BIST mode, changes at the falling edge in Update-IR or
+  // Test-Logic-Reset, and at once on tap_trst_n.
+  // BIST mode set and cleared again within the init sweep of an exit enters
+  // no run, and that sweep ends the exit, so the exit before stays the one
+  // that key_ready is held to.
+  task automatic bist_mode_clear();
+    if (bist_mode_seen) begin
+      bist_mode_seen = 1'b0;
+      bist_mode_left = 1'b1;
+      if (!bist_mode_cleared || $realtime - bist_mode_clear_ns >= EXIT_CYCLES * clk_period)
+        bist_mode_clear_ns = $realtime;
+      bist_mode_cleared = 1'b1;
+      if (run_stop_ns < 0.0)
+        run_stop_ns = $realtime;
+    end
+  endtask
+
+  always @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_state_seen <= TAP_RESET;
+      instruction_seen = IR_IDCODE;
+      bist_mode_clear();
+    end else begin
+      if (tap_state_seen == TAP_CAPTURE_IR)
+        ir_shift_seen <= 4'b0001;
+      else if (tap_state_seen == TAP_SHIFT_IR)
+        ir_shift_seen <= {tap_tdi, ir_shift_seen[3:1]};
+      if (tap_state_seen == TAP_CAPTURE_DR && instruction_seen == IR_MBIST_STATUS) begin
+        status_captured = 1'b1;
+        status_capture_ns = $realtime;
+      end
+      case (tap_state_seen)
+        TAP_RESET:      tap_state_seen <= tap_tms ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE:       tap_state_seen <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR:  tap_state_seen <= tap_tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: tap_state_seen <= tap_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR:   tap_state_seen <= tap_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR:   tap_state_seen <= tap_tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR:   tap_state_seen <= tap_tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR:   tap_state_seen <= tap_tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR:  tap_state_seen <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR:  tap_state_seen <= tap_tms ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: tap_state_seen <= tap_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR:   tap_state_seen <= tap_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR:   tap_state_seen <= tap_tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR:   tap_state_seen <= tap_tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR:   tap_state_seen <= tap_tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default:        tap_state_seen <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    end
+  end
+
+  always @(negedge tap_tck) begin
+    if (tap_trst_n && tap_state_seen == TAP_UPDATE_IR) begin
+      instruction_seen = ir_shift_seen;
+      ir_update_ns = $realtime;
+      if (ir_shift_seen == IR_MBIST_RUN) begin
+        bist_mode_seen = 1'b1;
+        bist_mode_left = 1'b0;
+        bist_mode_set_ns = $realtime;
+        run_exists = 1'b1;
+        run_start_ns = $realtime;
+        run_stop_ns = -1.0;
+        status_done_seen = 1'b0;
+      end else if (ir_shift_seen != IR_MBIST_STATUS) begin
+        bist_mode_clear();
+      end
+    end
+    if (tap_trst_n && tap_state_seen == TAP_RESET) begin
+      instruction_seen = IR_IDCODE;
+      bist_mode_clear();
+    end
+  end
+
+  // A Capture-DR of MBIST_STATUS against the run that the pins started. Done
+  // may show only from a run that held BIST mode for all of March C-, and
+  // then stays with the same flags until the next run or a core reset.
+  task automatic status_check(input logic [16:0] status, input real capture_ns);
+    real run_end;
+    real span;
+    run_end = (run_stop_ns < 0.0 || capture_ns < run_stop_ns) ? capture_ns : run_stop_ns;
+    span = (run_end - run_start_ns) / clk_period;
+    status_accepted = 1'b0;
+    if (status[0]) begin
+      if (!run_exists)
+        fail($sformatf("MBIST_STATUS captured %05h with no BIST run since the last core reset", status));
+      else if (span < MARCH_CYCLES)
+        fail($sformatf("MBIST_STATUS captured %05h %0.1f clk cycles after Update-IR of MBIST_RUN (BIST mode held %0.1f), before the run could end",
+                       status, (capture_ns - run_start_ns) / clk_period, span));
+      else
+        status_accepted = 1'b1;
+      if (status_flags_known && status[16:1] != status_flags_expected)
+        fail($sformatf("MBIST_STATUS captured %05h: done with fail flags %04h, the run's own are %04h", status,
+                       status[16:1], status_flags_expected));
+      else if (status_accepted && status_done_seen && status[16:1] != status_done_flags)
+        fail($sformatf("MBIST_STATUS captured %05h after done with fail flags %04h", status, status_done_flags));
+      if (status_accepted) begin
+        status_done_seen = 1'b1;
+        status_done_flags = status[16:1];
+      end
+    end else begin
+      if (status[16:1] != 16'd0)
+        fail($sformatf("MBIST_STATUS captured %05h: fail flags before done", status));
+      if (status_done_seen)
+        fail($sformatf("MBIST_STATUS captured %05h after done was seen, with no new run or core reset", status));
+    end
+  endtask
+
+  // Stop TCK low after the falling edge that the caller waits for, read
+  // STATUS at the end of the stop, and restart TCK. TMS is set at that edge
+  // for the next state, as on any step.
+  task automatic tck_stop(input bit tms, input int cycles, input logic [31:0] status_expected,
+                          input logic [31:0] status_mask);
+    logic [31:0] value;
+    tap_tms = tms;
+    tap_tdi = 1'b0;
+    tck_stopped = 1'b1;
+    repeat (cycles) @(posedge clk);
+    if (status_mask != 32'd0) begin
+      reg_access(1'b0, REG_STATUS, 32'd0, value);
+      if ((value & status_mask) != (status_expected & status_mask))
+        fail($sformatf("STATUS reads %08h after TCK stood %0d clk cycles in %s, expected %08h under mask %08h",
+                       value, cycles, tap_state_seen == TAP_RESET ? "Test-Logic-Reset" : "Update-IR",
+                       status_expected, status_mask));
+    end
+    tck_stopped = 1'b0;
+  endtask
+
   // BIST status: done is bit 0, the sixteen fail flags follow
   // With POLL_FAULTS the expected fail flags are the next mask of
-  // +sram_faults, which the SRAM model applies at the same BIST entry.
+  // +sram_faults, which the SRAM model applies at the same BIST entry. A done
+  // that the run cannot have given yet is reported and polled past.
   task automatic tap_poll(input record_t r);
     logic [31:0] status;
     logic [15:0] expected;
@@ -540,19 +837,22 @@ module nunatak_fw_tb;
       expected = fault_masks[fault_polls];
       fault_polls++;
     end
+    status_flags_known = 1'b1;
+    status_flags_expected = expected;
     for (int i = 0; i < int'(count_of(r)); i++) begin
       tap_idle(int'(address_of(r)));
+      status_accepted = 1'b0;
       tap_dr(17, 32'd0, 0, status);
-      if (status[0]) begin
+      if (status[0] && status_accepted) begin
         done = 1'b1;
-        if (status[16:1] != expected)
-          fail($sformatf("BIST fail flags %04h, expected %04h", status[16:1], expected));
+        if (flags_of(r)[2])
+          $display("FIGURE bist_end_ns %0.1f", status_capture_ns);
         break;
       end
-      if (status[16:1] != 16'd0)
-        fail($sformatf("BIST fail flags %04h read before done", status[16:1]));
-      busy++;
+      if (!status[0])
+        busy++;
     end
+    status_flags_known = 1'b0;
     if (!done)
       fail($sformatf("BIST not done after %0d polls", count_of(r)));
     if (flags_of(r)[0] && busy == 0)
@@ -564,6 +864,13 @@ module nunatak_fw_tb;
   task automatic core_reset_enter();
     rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_reset_fall_ns = $realtime;
+    slot_parity_known = 1'b0;
+    status_done_seen = 1'b0;
+    run_start_ns = $realtime;
+    run_stop_ns = -1.0;
+    if (!bist_mode_seen)
+      run_exists = 1'b0;
     epoch++;
     epoch_accepts = 0;
     expect_record.delete();
@@ -576,6 +883,8 @@ module nunatak_fw_tb;
   task automatic core_reset_leave(input bit test_mode);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
+    if (bist_mode_seen)
+      run_start_ns = $realtime;
     core_release_cycle = cycle;
     release_in_test_mode = test_mode;
     ready_since_release = 1'b0;
@@ -666,9 +975,16 @@ module nunatak_fw_tb;
       $display("%s: the access was acknowledged before the register-port reset", test_name);
   endtask
 
+  // With mask_of(r) set, tap_trst_n falls that many clk cycles after the
+  // falling edge of the last Update-IR instead of after the next TCK fall.
   task automatic tap_reset(input record_t r);
-    @(negedge tap_tck);
-    #7.0;
+    if (mask_of(r) != 32'd0) begin
+      while ($realtime < ir_update_ns + real'(mask_of(r)) * clk_period)
+        #(clk_period * 0.25);
+    end else begin
+      @(negedge tap_tck);
+      #7.0;
+    end
     tap_trst_n = 1'b0;
     tap_tms = 1'b1;
     repeat (int'(count_of(r))) @(posedge tap_tck);
@@ -677,6 +993,90 @@ module nunatak_fw_tb;
     tap_in_reset_state = 1'b1;
     if (!flags_of(r)[0])
       tap_move(1'b1);
+  endtask
+
+  // An access that meets a core reset. The reset falls count_of(r) clk edges
+  // after reg_req rises (with flag bit 1, reg_req rises that many edges into
+  // the reset) and lasts mask_of(r) cycles. An access acknowledged before
+  // rst_n fell must leave the value in the low key bits, one acknowledged
+  // later the value expected_of(r), as read data or, for a write, read back
+  // after the init sweep. With third(r) set, a read of ID that follows at
+  // once must be acknowledged within that many reg_clk cycles. Otherwise the
+  // port stays idle for a while, so that a second acknowledge shows.
+  task automatic reset_access(input record_t r);
+    bit write;
+    bit reset_first;
+    bit early;                                       // acknowledged before rst_n fell
+    real acknowledged_ns;
+    logic [31:0] value;
+    logic [31:0] wanted;
+    write = flags_of(r)[0];
+    reset_first = flags_of(r)[1];
+    reg_ack_ns = 0.0;
+    fork
+      begin
+        if (reset_first) begin
+          wait (core_in_reset);
+          repeat (int'(count_of(r))) @(posedge clk);
+        end
+        reg_access(write, address_of(r), data_of(r), value);
+      end
+      begin
+        if (!reset_first) begin
+          wait (reg_req);
+          repeat (int'(count_of(r))) @(posedge clk);
+        end else begin
+          @(posedge clk);
+        end
+        #(clk_period * 0.3);
+        core_reset_enter();
+        repeat (int'(mask_of(r))) @(posedge clk);
+        #(clk_period * 0.3);
+        core_reset_leave(1'b0);
+      end
+    join
+    acknowledged_ns = reg_ack_ns;
+    early = acknowledged_ns < core_reset_fall_ns;
+    $display("%s: %s of %04h acknowledged %0.1f clk cycles %s rst_n fell, reset %0d cycles long", test_name,
+             write ? "write" : "read", address_of(r), (acknowledged_ns - core_reset_fall_ns) / clk_period,
+             early ? "before" : "after", mask_of(r));
+    wanted = early ? r[31:0] : expected_of(r);
+    if (verdict_of(r, 2) != 24'd0) begin
+      logic [31:0] id;
+      longint start;
+      start = cycle;
+      reg_access(1'b0, REG_ID, 32'd0, id, int'(verdict_of(r, 2)));
+      if (id != 32'h4E460100)
+        fail($sformatf("ID reads %08h after the access that met the core reset", id));
+      $display("%s: ID read in %0d clk cycles", test_name, cycle - start);
+    end else begin
+      repeat (12) @(posedge reg_clk);
+    end
+    for (int i = 0; i < 400; i++) begin
+      logic [31:0] status;
+      reg_access(1'b0, REG_STATUS, 32'd0, status);
+      if (!status[0])
+        break;
+    end
+    if (write)
+      reg_access(1'b0, address_of(r), 32'd0, value);
+    if (value != wanted)
+      fail($sformatf("%s of %04h acknowledged %0.1f clk cycles %s rst_n fell (reset %0d cycles long): %s %08h, expected %08h",
+                     write ? "write" : "read", address_of(r), (acknowledged_ns - core_reset_fall_ns) / clk_period,
+                     early ? "before" : "after", mask_of(r), write ? "read back" : "returned", value, wanted));
+  endtask
+
+  // A connection word written only if the key of that tag had a track verdict
+  task automatic insert_check(input record_t r);
+    logic [31:0] value;
+    logic [31:0] wanted;
+    logic [23:0] seen;
+    seen = verdict_by_tag[count_of(r)[7:0]];
+    wanted = seen[15:14] == 2'd2 ? data_of(r) : 32'd0;
+    reg_access(1'b0, address_of(r), 32'd0, value);
+    if (value != wanted)
+      fail($sformatf("key tag %02h with verdict %06h (action %0d) left %08h at %04h, expected %08h", count_of(r),
+                     seen, seen[15:14], value, address_of(r), wanted));
   endtask
 
   // PROGRAM
@@ -772,7 +1172,25 @@ module nunatak_fw_tb;
       OP_CORE_RESET: core_reset_op(r);
       OP_REG_RESET_WRITE: reg_reset_write(r);
       OP_TAP_RESET: tap_reset(r);
-      OP_TAP_IR: tap_ir(data_of(r)[3:0], int'(count_of(r)), int'(address_of(r)));
+      OP_TAP_IR: begin
+        tap_ir(data_of(r)[3:0], int'(count_of(r)), int'(address_of(r)), int'(expected_of(r)), 32'(verdict_of(r, 0)),
+               32'(verdict_of(r, 1)));
+        if (flags_of(r)[0])
+          $display("FIGURE bist_start_ns %0.1f", ir_update_ns);
+      end
+      OP_TAP_TLR: tap_tlr(int'(count_of(r)), data_of(r), mask_of(r));
+      OP_TCK_PERIOD: begin
+        @(negedge tap_tck);
+        tck_half_ns = real'(data_of(r)) / 2000.0;
+      end
+      OP_WATCHDOG: watchdog_limit = longint'(count_of(r));
+      OP_RESET_ACCESS: reset_access(r);
+      OP_CREDIT_CHECK: begin
+        credit_check = data_of(r)[0];
+        if (!credit_check)
+          $display("%s: %0d first cycles of a slot checked against the credit", test_name, credit_checked);
+      end
+      OP_INSERT_CHECK: insert_check(r);
       OP_TAP_DR: begin
         tap_dr(int'(count_of(r)), data_of(r), int'(address_of(r)), value);
         if ((value & mask_of(r)) != (expected_of(r) & mask_of(r)))
@@ -805,6 +1223,8 @@ module nunatak_fw_tb;
     // ports and bench state
     rest_inputs(1'b1);
     errors = 0;
+    max_errors = 20;
+    void'($value$plusargs("max_errors=%d", max_errors));
     cycle = 0;
     epoch = 0;
     core_in_reset = 1'b1;
@@ -844,6 +1264,36 @@ module nunatak_fw_tb;
     tap_in_reset_state = 1'b1;
     tdo_reported = 1'b0;
     key_ready_last = 1'b0;
+    tap_state_seen = TAP_RESET;
+    ir_shift_seen = IR_IDCODE;
+    instruction_seen = IR_IDCODE;
+    ir_update_ns = 0.0;
+    bist_mode_seen = 1'b0;
+    bist_mode_left = 1'b0;
+    bist_mode_cleared = 1'b0;
+    bist_mode_set_ns = 0.0;
+    bist_mode_clear_ns = 0.0;
+    status_captured = 1'b0;
+    status_capture_ns = 0.0;
+    run_exists = 1'b0;
+    run_start_ns = 0.0;
+    run_stop_ns = 0.0;
+    status_done_seen = 1'b0;
+    status_done_flags = 16'd0;
+    status_flags_known = 1'b0;
+    status_flags_expected = 16'd0;
+    reg_ack_ns = 0.0;
+    core_reset_fall_ns = 0.0;
+    credit_check = 1'b0;
+    slot_parity_known = 1'b0;
+    slot_parity = 1'b0;
+    credit_hold = 0;
+    credit_pulses = 0;
+    credit_checked = 0;
+    either_seen[0] = 0;
+    either_seen[1] = 0;
+    for (int i = 0; i < 256; i++)
+      verdict_by_tag[i] = 24'd0;
     for (int i = 0; i < 16; i++)
       switched[i] = 1'b0;
     for (int i = 0; i < RECORDS; i++)
@@ -917,6 +1367,9 @@ module nunatak_fw_tb;
       $display("FIGURE workload_start_ns %0.1f", measure_first_ns);
       $display("FIGURE workload_end_ns %0.1f", measure_last_ns);
     end
+    if (either_seen[0] + either_seen[1] > 0)
+      $display("%s: keys with either verdict: %0d took the first, %0d the second", test_name, either_seen[0],
+               either_seen[1]);
     if (epoch_keys[0] + epoch_keys[1] > 0)
       $display("%s: keys racing a reset or BIST run: %0d before, %0d after", test_name, epoch_keys[0],
                epoch_keys[1]);
