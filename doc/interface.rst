@@ -890,10 +890,14 @@ and their verdicts leave normally.
 
 A run loaded while an init sweep runs is entered once that sweep has
 ended. If BIST mode is set and cleared again while the init sweep of an
-exit runs, no run is entered and that sweep ends the exit. A BIST mode
-shorter than two ``clk`` cycles may not reach the core, and then no run
-is entered, the tables keep their contents and ``MBIST_STATUS`` still
-returns the previous result.
+exit runs, no run is entered and that sweep ends the exit. If this happens
+during the init sweep after a core reset, no run is entered either, but
+the sweep starts again from word 0 when BIST mode clears, and
+``key_ready`` stays low until about 535 ``clk`` cycles after the Update-IR
+that cleared it. A BIST mode shorter than two ``clk`` cycles may not reach
+the core. Then no run is entered and the tables keep their contents, and
+``MBIST_STATUS`` returns the previous result, or 0 if the run request
+reached the core without BIST mode.
 
 Traffic is defined only while test mode and BIST mode are clear.
 ``scan_en`` must be 0 in functional operation.
@@ -953,11 +957,12 @@ its request is still raised. A write therefore lands after the reset, and
 a read returns a value from after the reset. An acknowledge cut short by
 the reset and not sampled by the master has not been given.
 
-A ``STATUS`` write clears ``CORE_RESET`` only if its ``reg_req`` rose after
-the fourth rising ``reg_clk`` edge that follows the release of ``rst_n``.
-A clear raised earlier, also one performed again after the reset, leaves
-the bit set, so software sees every core reset. The write's other bits act
-as usual.
+A ``STATUS`` write clears ``CORE_RESET`` if its ``reg_req`` rose after the
+fourth rising ``reg_clk`` edge that follows the release of ``rst_n``, and
+leaves it set if its ``reg_req`` rose before the third. A write raised
+between those two edges may do either. A clear raised before the reset and
+performed again after it therefore leaves the bit set, so software sees
+every core reset. The write's other bits act as usual.
 
 A part-3 table
 write that meets a core reset finds its flags cleared, so it is dropped

@@ -119,9 +119,15 @@ needs rumur and a C compiler.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a090de, the RTL of runs P19 to R9. Later RTL
-changes need a reason from a report, a review finding or a failing test,
-named in the commit.
+The RTL was frozen at commit 3a090de, the RTL of runs P19 to B1. Commit
+05840fd changed it to mend defects seen at the ports: the BIST status on a
+rerun, the default action of a key that meets a `CONFIG` write, the
+register acknowledge across a core reset, `CORE_RESET` after a replayed
+clear, the TAP's update edge and `key_ready` between BIST runs and after a
+full FIFO. Each has a bench test that fails on the earlier RTL. That RTL is
+laid out anew from synthesis by a clean `make signoff`, not by an ECO on
+B1's database. Later RTL changes need a reason from a report, a review
+finding or a failing test, named in the commit.
 
 ## Open items
 
