@@ -215,5 +215,30 @@ finding or a failing test, named in the commit.
   past the last valid entry) changes `verdict_data` only while
   `verdict_valid` is low. The bench does not yet check `verdict_data` while
   it is not valid, so the mutant stays a listed survivor.
+- The TAP's run request and its acknowledge form a handshake that ends
+  within seven TCK cycles while TCK is at most a quarter of clk (the rated
+  ratio is 1 to 5.9). With BIST mode set, a core reset restarts the run
+  and the fail flags clear about 535 clk cycles later; with TCK below about
+  450 kHz the TAP can then still show the old done with the new flags
+  (12 of 24 phases at 167 kHz in a directed RTL check, none at 500 kHz or
+  20 MHz). A `tap_trst_n` within about one clk cycle of the falling edge
+  in Update-IR can cancel the request before the core takes it, and the
+  previous result then stays visible.
+- Mutant survivors 16 (`u_tap.u_acknowledge_sync.q` stuck at 1) and 100
+  (`u_mbist.run_acknowledge` stuck at 1) shorten the TAP's run request to
+  one TCK cycle. At the rated clocks (about 5.9 clk cycles a TCK cycle)
+  the core still takes every request and clears done, and the TAP's
+  synchronized done is 0 from 2.5 TCK cycles after the Update-IR, while the
+  first Capture-DR of `MBIST_STATUS` needs a second IR scan and comes at
+  least 9.5 TCK cycles later. A probe that reads the status as early as the
+  protocol allows passed on both mutants at clk periods of 8.51, 12 and
+  100 ns and failed them only at 200 ns against a 20 MHz TCK, outside the
+  rated clocks, so no bench test catches them.
+- Mutant survivor 99 (`request_level` stuck at 0 where `request_after_reset`
+  is set) differs only at a `reg_clk` edge with `reg_req` low and the
+  port's request level high, which the register-port protocol excludes (a
+  monitor found none in 24,126 edges with the level high over the eleven
+  bench runs). A master that withdraws a request before its acknowledge
+  and raises a `STATUS` clear in its place after a core reset shows it.
 - The cell count is 36,123 against the planned 31,000 (within the limit
   of 62,000).
