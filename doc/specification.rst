@@ -716,8 +716,11 @@ Power and IR drop
 The requirement allows 2% static drop per rail at 1.25 times the greater of
 BIST power and sustained-traffic power. Static drop is proportional to
 current, so this equals 2% / 1.25 = 1.6% at the measured power itself,
-which is the sign-off limit, checked at the slow corner with the run of
-greater power as the workload. At 1.08 V the limit is 17.3 mV per rail. It
+which is the sign-off limit, checked at the slow corner. The power is
+averaged over the March C- interval of the BIST run (``bist_start_ns`` to
+``bist_end_ns``) and over the sustained stream of the traffic run
+(``workload_start_ns`` to ``workload_end_ns``), never over a whole bench
+program with its set-up, and the greater of the two is the workload. At 1.08 V the limit is 17.3 mV per rail. It
 applies at the block's TopMetal1 taps. The chip's own drop down to the taps
 is budgeted at the chip level, since the two add.
 
