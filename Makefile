@@ -44,9 +44,12 @@ check-views: views
 # The command judges the base variant's final database while the own
 # scripts run on that database, its netlist and the views' extraction. Each
 # prints one line, and the target fails when the command or any script does.
+# After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, which the record check compares with.
 FINAL = $(FLOW_RESULTS)/6_final
 OWN = $(BUILD)/signoff/own
-SIGNOFF_JOBS = 6
+SIGNOFF_JOBS = 10
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = chain_report scan_shift bist_netlist xcheck sram_clock_lead hold_buffers clock_report views views_fail
 own_chain_report = python3 scripts/chain_report.py $(FINAL).odb --output runs/chain_report.txt
 own_scan_shift = bash scripts/scan_shift.sh --netlist $(FINAL).v --report runs/chain_report.txt --out $(OWN)/scan
@@ -73,7 +76,7 @@ endef
 
 signoff: flow-final flow-views
 	@rm -rf $(OWN) && mkdir -p $(OWN)
-	@signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full > $(OWN)/signoff.log 2>&1 & command=$$!; \
+	@signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full > $(OWN)/signoff.log 2>&1 & command=$$!; \
 	status=0; \
 	$(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
 	if wait $$command; then verdict=pass; else verdict=FAIL; status=1; fi; \

@@ -89,7 +89,7 @@ which must fail. Other targets:
 | `make views` | hand-off views from the final database into `build/flow/results/ihp-sg13g2/nunatak_fw/base/views`: GDS, final netlist, LEF abstract with pin antenna areas, SPEF at the slow, typical and fast corners, a Liberty view and a standalone SDC per mode and corner; the LEF and Liberty views are also committed in `views/` |
 | `make check-views` | reads the views back: files, LEF pins, antenna areas and partial metal areas, each Liberty view's pins and arcs, netlist with each SPEF, each SDC in a session that sources nothing; then four planted faults in the views, each of which must fail |
 | `make flow-timing` | placed timing of the four modes |
-| `make signoff` | the sign-off of record: builds every stage and the views, runs `signoff run` on the base variant's final database and, beside it, the own scripts on that database, its netlist and the views' SPEF (chain report, scan shift, netlist BIST, four-state check, SRAM clock lead, hold-buffer share, clock report, views and their planted failures); prints one line each and fails when any fails |
+| `make signoff` | the sign-off of record: builds every stage and the views, runs `signoff run` on the base variant's final database and, beside it, the own scripts on that database, its netlist and the views' SPEF (chain report, scan shift, netlist BIST, four-state check, SRAM clock lead, hold-buffer share, clock report, views and their planted failures); prints one line each and fails when any fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv` after a change that moves the main figures |
 
 `build/` should be a link to a folder outside the checkout (for example
 under `/var/cache`). A stage is redone when the content of its inputs
