@@ -309,13 +309,32 @@ belongs to the chip, which feeds each tap from its own TopMetal2 grid. The
 SRAMs' array supply is joined to ``VDD`` inside the block.
 
 The specification allows 2% of the supply as static IR drop, from the
-chip's pads to the transistors. The block's own share is 1.6% per rail,
-measured from the taps at 1.25 times the power of its greater workload,
-which leaves 0.4% to the chip's TopMetal2 grid and pads. The block's
-drop at the release workload (the BIST run, 81.3 mW) is 0.30% on ``VDD``
-and 0.32% on ``VSS`` (run B1), so the chip may use up to 1.68% on the rail
-that the block loads most, if it budgets against the measured figure
-rather than the block's limit.
+chip's pads to the transistors, at 1.25 times the greater of BIST power and
+sustained-traffic power. Sign-off holds the block to 1.6% at the measured
+power, from its TopMetal1 taps, which is the same limit. The power is
+averaged over March C- in the BIST run and over the sustained stream of
+the traffic run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+   * - March C- (BIST run)
+     - 134.2
+     - 0.54%
+     - 0.54%
+   * - Sustained stream (traffic run)
+     - 92.6
+     - 0.40%
+     - 0.39%
+
+BIST is the greater. At 1.25 times its power the block drops 0.68% on
+either rail, which leaves 1.32% of the 2% to the chip's TopMetal2 grid and
+pads. These figures are from run B2's routed database before the antenna
+stage, at the slow corner.
 
 Test
 ----

@@ -49,7 +49,7 @@ run.
 | Hold buffers under 10% of cell area | 0.51% (326 cells, 5,323 um2 of 1,040,508 um2) | `scripts/hold_buffers.py`, run B1 |
 | SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | **missed** on the hand-off SPEF and on sign-off's extraction: 1.126 to 1.204 ns slow, 0.408 to 0.434 ns fast. Met on the flow's extraction, which scales resistance too: 1.103 to 1.167 ns and 0.473 to 0.500 ns | `scripts/sram_clock_offset.py`, run B1 |
 | Insertion delay and skew per clock (reported) | mean and skew at the registers, slow: clk 3.608 ns, 0.767 ns (7,381 pins); reg_clk 3.948 ns, 0.069 ns; tap_tck 0.939 ns, 0.094 ns; fast: clk 1.593 ns, 0.452 ns; typical in the integration notes | `scripts/clock_report.py` with the view SPEFs, run B1 |
-| Static IR drop within 2% at 1.25 times the greater power | 0.30% on VDD, 0.32% on VSS (limit 1.6%) at 81.3 mW on the BIST run, the greater power (traffic run on R9: 67.07 mW) | `signoff`, check ir, run B1; run I1 |
+| Static IR drop within 2% at 1.25 times the greater power | 0.54% on VDD and on VSS (limit 1.6%) at 134.2 mW over March C-, the greater power (sustained stream: 92.6 mW, 0.40%); 0.68% at 1.25 times, leaving 1.32% to the chip | `signoff --only power,ir` on run B2's routed database before the antenna stage |
 | Eight chains within 2%, lockup latches | 933 to 934 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 7 | `runs/chain_report.txt`, run B1 |
 | Scan shift through every chain | 8 passed, 0 failed on the final netlist | `scripts/scan_shift.sh`, run B1 |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist`, run B1 |
