@@ -9,21 +9,29 @@ It accepts one key every two cycles of its 117.5 MHz core clock (58.75 M
 keys/s). It is built flat in IHP SG13G2 as one level, `nunatak_fw`, with
 sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout after fill, clean run B1](runs/routed.png)
+![Final layout after fill, clean run B1 (RTL before 05840fd)](runs/routed.png)
 
-The sign-off of record is a clean `make signoff`: it rebuilds every stage
-from an empty build folder, runs the `signoff` command on that database
-and then the project's own scripts. Its first run, B1, built every stage
-from an empty folder at ten threads with the inputs of commit 5f79c97
-(record in `runs/clean_b1.rst`). On B1's final database the command ends
-in **SIGNOFF PASS** (31 checks, also with `--release`), and eight of the
-nine own scripts pass. The SRAM clock lead script fails on the hand-off
-SPEF (0.408 ns at fast against at least 0.45 ns), so the block is not yet
-signed off. The lead stage had closed the lead on a flow extraction that
-differed from sign-off's; the extraction is corrected at commit 77ee496,
-and no stage has run with it yet. The figures below are B1's.
-The earlier SIGNOFF PASS of run F9 was judged on an incremental build,
-whose database was built stage by stage over many commits.
+The block is not signed off. The sign-off of record is a clean `make
+signoff`: it rebuilds every stage from an empty build folder, runs the
+`signoff` command on that database and then the project's own scripts.
+
+Run B2 is that run for the current RTL (commit 05840fd, which mends
+defects seen at the ports), at fourteen threads (record in
+`runs/clean_b2.rst`). Its ECO stage ended at -0.239 ns of setup on the
+flow's extraction (TNS -39.5 ns), on the meter's burst check into the
+verdict FIFO and the meter levels, 0.20 ns short of where B1 stood at the
+same point. Its closing ECO, lead stage, views and sign-off had not run
+when this was written.
+
+Run B1, of the RTL before 05840fd, built every stage from an empty folder
+at ten threads with the inputs of commit 5f79c97 (record in
+`runs/clean_b1.rst`). On its final database the command ended in
+SIGNOFF PASS (31 checks, also with `--release`), and eight of the nine
+own scripts passed; the SRAM clock lead script failed on the hand-off SPEF
+(0.408 ns at fast against at least 0.45 ns). The figures in the table
+below are B1's unless a row names B2. The earlier SIGNOFF PASS of run F9
+was judged on an incremental build, whose database was built stage by
+stage over many commits.
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
@@ -34,8 +42,8 @@ thread count. Run B1 used ten.
 
 ## Targets and results
 
-All figures are from run B1 (commit 5f79c97) unless the row names another
-run.
+All figures are from run B1 (commit 5f79c97, the RTL before 05840fd)
+unless the row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -203,7 +211,12 @@ finding or a failing test, named in the commit.
   script, while the ECO stages share theirs.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement, and it is B1's worst setup path at sign-off
-  (+0.116 ns). The reserve stage on the merge and meter side is the
+  (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
+  from a meter level register through the burst check and `exceeded` into
+  the verdict FIFO's action bit) and after the ECO stage (-0.239 ns). The
+  burst check's carry reaches the netlist as a serial chain of about eleven
+  nand2 gates. A function-identical prefix carry, judged at placement, is
+  the next step; the reserve stage on the merge and meter side is the
   planned fallback.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
