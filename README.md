@@ -214,10 +214,13 @@ finding or a failing test, named in the commit.
   (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
   from a meter level register through the burst check and `exceeded` into
   the verdict FIFO's action bit) and after the ECO stage (-0.239 ns). The
-  burst check's carry reaches the netlist as a serial chain of about eleven
-  nand2 gates. A function-identical prefix carry, judged at placement, is
-  the next step; the reserve stage on the merge and meter side is the
-  planned fallback.
+  burst check's carry reaches the netlist as a ripple, because ABC's area
+  script (`ABC_AREA = 1`) maps without the flow's delay target. At
+  placement ABC's speed script met setup (P26: +0.001 ns, 4,175 fewer logic
+  cells) and kept prefix trees in the meter reached -0.171 ns (P25),
+  against -0.477 ns for B2's RTL and flow (P24; `runs/meter_carry.rst`).
+  The next clean run takes `ABC_AREA = 0`; the kept trees and then the
+  reserve stage on the merge and meter side are the fallbacks.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
   The integration notes (Known limits) give the exact condition on the
