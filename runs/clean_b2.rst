@@ -32,6 +32,7 @@ global route repair               11:54     32:07
 detailed route                    34:03     79:49
 antenna diodes                    53:55     61:04
 ECO, two rounds                   64:54     81:50
+closing ECO, stopped              25:17     30:42
 ================================  ========  ========
 
 The global route took 30 extra congestion iterations and ended with an
@@ -104,3 +105,35 @@ March C- is the greater, as the specification expected, and stays the
 configured workload. B1 had judged 81.3 mW, the average of the whole BIST
 program of 312.8 us. The gate-level check (``--only gatesim -D
 stage=5_2_route``) passed 22 of 22 items on the same database.
+
+Closing ECO: stopped by the diode repair
+----------------------------------------
+
+The closing ECO's sizing on the extraction took the ECO stage's -0.239 ns
+to -0.025 ns (47 cells resized), and its drivers and clock pins to
+-0.021 ns on estimates. It routed the marker nets anew, leaving 4 and then
+6 markers, and its second diode pass then stopped the stage and with it
+``make signoff`` (exit 2)::
+
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO GRT-0015] Inserted 19 diodes.
+    [INFO GRT-0012] Found 1 antenna violations.
+    Total cells:                   54696
+    Total Placement Failures:          9
+    [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+    [INFO DPL-0035]  g_conn\[0\].u_bank.u_sram_lo.u_macro
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: eco_close.tcl, 223 DPL-0036
+
+The shared diode step ran ``repair_antennas`` with two iterations while
+the SRAMs are typed as core cells for the global router. The first
+iteration placed its diodes one by one; with one net still over the ratio
+the second legalized the whole block, and the detailed placer cannot place
+a macro typed as a core cell. In earlier runs the first iteration had
+always cleared every net. The step now runs one iteration a pass, as the
+tool's warning asks, with a route between passes and up to three passes
+(commit following this record). The ECO stage shares the step, so the
+next clean run repeats it from there on.
+
+B2 therefore reached no lead stage, views or sign-off. Its figures stop at
+the closing ECO's repair session above.

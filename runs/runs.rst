@@ -752,7 +752,7 @@ standard-cell area, recorded from P6 on.
      - 837,828
    * - B2
      - clean
-     - clean make signoff of 05840fd (mended RTL) from an empty build at fourteen threads; ECO stage, on the flow's extraction (closing ECO, lead stage, views and sign-off not yet run at this row)
+     - clean make signoff of 05840fd (mended RTL) from an empty build at fourteen threads; ECO stage kept, on the flow's extraction; the closing ECO stopped in its diode repair (DPL-0036), no sign-off
      - -0.239
      - -39.5
      - 0.017

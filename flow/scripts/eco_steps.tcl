@@ -705,16 +705,20 @@ proc route_detailed {report options unfinished} {
 # antenna stage, and the router runs once more. The diodes' own reroute can
 # leave a net over the ratio (E9: 15 nets, then 1; E10: 23, then 2), so a
 # second pass follows while any net is over it. In E9 one net was still over
-# after one iteration, and F4 read it at 207.86 against 200, hence two
-# iterations with a margin of 10%. Returns the count of nets over the ratio.
+# after one iteration, and F4 read it at 207.86 against 200, hence a margin
+# of 10% and up to three passes. Each pass runs one iteration of the repair:
+# on a detailed-routed database a second iteration legalizes the whole
+# block, SRAMs typed as core cells included, and in run B2's closing ECO it
+# stopped with DPL-0036 on nine SRAMs. Returns the count of nets over the
+# ratio.
 proc repair_antenna_diodes {label report options unfinished} {
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set violations [check_antennas]
     puts "$label, diode pass $pass: $violations nets over the antenna ratio"
     if {$violations == 0} break
     set blockages [block_metal4_over_macros]
     [sram_master] setType CORE
-    repair_antennas sg13g2_antennanp -iterations 2 -diode_only -allow_congestion -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion -ratio_margin 10
     [sram_master] setType BLOCK
     unblock_metal4 $blockages
     set markers [route_detailed $report $options $unfinished]

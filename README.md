@@ -20,8 +20,10 @@ defects seen at the ports), at fourteen threads (record in
 `runs/clean_b2.rst`). Its ECO stage ended at -0.239 ns of setup on the
 flow's extraction (TNS -39.5 ns), on the meter's burst check into the
 verdict FIFO and the meter levels, 0.20 ns short of where B1 stood at the
-same point. Its closing ECO, lead stage, views and sign-off had not run
-when this was written.
+same point, and the closing ECO's sizing took it to -0.025 ns. The closing
+ECO's diode repair then stopped with DPL-0036, so B2 reached no lead
+stage, views or sign-off. The diode step is mended, and the next clean run
+also takes ABC's speed script for the meter's carry (see the open items).
 
 Run B1, of the RTL before 05840fd, built every stage from an empty folder
 at ten threads with the inputs of commit 5f79c97 (record in
