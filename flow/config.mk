@@ -12,7 +12,10 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+# ABC's speed script. Its area script is read from a file that drops the
+# delay target below, and it folded the meter's carry trees into ripples
+# that were run B2's worst paths (runs P24 to P26).
+export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_bank_registers.tcl
 
 # The platform takes ABC's target from the SDC's text, where the period is a
