@@ -71,3 +71,32 @@ cause's own remedy and left every path group with slack at placement. P25's
 kept trees stay the fallback, and the reserve stage behind them. Nothing
 past placement was run for P24 to P26: no clock tree, routing, extraction or
 sign-off slack.
+
+First stages of the clean run with the speed script
+---------------------------------------------------
+
+Run B3 started ``make signoff`` from an empty build at commit fe3f75c,
+which takes ``ABC_AREA = 0`` and the mended diode step, at fourteen
+threads. Its first stages, against B2 at the same points (functional mode,
+slow corner):
+
+=======================================  ==================  ==================
+Point                                    B2 (area script)    B3 (speed script)
+=======================================  ==================  ==================
+placed cells, area (um2)                 46,900, 866,156     41,499, 837,828
+clock tree, after repair: setup, TNS     -0.654, -354.3      -0.067, -0.1
+clock tree, after repair: hold slow      -0.077              -0.181
+global route overflow                    2 (Metal4)          103 (100 Metal4)
+global route, after setup repair         -1.181, -859.0      -1.189, -4.0
+global route, hold before its repair     +0.014 / -0.510     -1.405 / -1.357
+global route stage, end                  -1.934, -831.7      -2.102, -231.9
+=======================================  ==================  ==================
+
+The speed script's netlist meets setup after the clock tree, where B2's
+missed by 0.65 ns. At global route it has 103 overflows, 100 of them on
+Metal4, where B2 had two. The congestion report puts 169 of its 170
+gcells in one band west of x = 835 um, between y = 1,116 and 1,260 um,
+where B2's two also lay. Hold there reads -1.4 ns before its repair, which
+then costs setup (TNS -4.0 to -231.9 ns). Neither was seen at placement.
+The global route repair and later stages had not run when this was
+written.

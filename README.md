@@ -221,8 +221,11 @@ finding or a failing test, named in the commit.
   placement ABC's speed script met setup (P26: +0.001 ns, 4,175 fewer logic
   cells) and kept prefix trees in the meter reached -0.171 ns (P25),
   against -0.477 ns for B2's RTL and flow (P24; `runs/meter_carry.rst`).
-  The next clean run takes `ABC_AREA = 0`; the kept trees and then the
-  reserve stage on the merge and meter side are the fallbacks.
+  The clean run B3 takes `ABC_AREA = 0`: it met setup after the clock tree
+  (-0.067 ns against B2's -0.654 ns), but its global route has 103
+  overflows on Metal4 in one band of the west side, where B2 had two, and
+  hold at -1.4 ns before repair. The kept trees and then the reserve stage
+  on the merge and meter side are the fallbacks.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
   The integration notes (Known limits) give the exact condition on the
