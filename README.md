@@ -196,11 +196,18 @@ finding or a failing test, named in the commit.
   Metal3 in its channel is full and Metal4 is blocked over the macros.
   The lead costs the SRAM input paths their time: F9's worst setup path
   (+0.055 ns) ended at an SRAM input.
-- Register-tree nets such as `clknet_6_3_0_clk_regs` serve capture
-  registers in two channels of one column and are guided around the
-  macro between them (2,189 um for a 641 um span). The ECOs move
-  registers with high clock-pin slew to leaf buffers (8 in E10, 2 in
-  E13); a tree branch for each channel, as the SRAMs have, was not tried.
+- The register tree joins channels of one tile column, and no wire
+  crosses a column north or south, so its nets are routed around the
+  column's end (2,189 um for a 641 um span in B1). In B3 one branch
+  stepped between three channels six times: at global route the read
+  registers of three banks were clocked up to 3.3 ns after the field's mean (slow corner),
+  which gave 103 overflows at the channel mouths and hold misses of up to
+  -1.77 ns that the global route's repair buffered. Taps at each
+  channel's field end, with the tree built below each tap, held every
+  channel's registers within 0.14 ns of the field's mean on the global
+  routes and halved the overflow (C8 against C7,
+  `runs/clock_tree_channel_taps.rst`). They are not in the flow, which
+  must rebuild B3's database; the next layout run takes them.
 - The SRAM inputs over 0.50 ns at slow get a buffer beside their pins in
   the closing ECO (31 in E13), and the long wire then ends at that
   buffer's input; the long wires themselves stay.
@@ -222,10 +229,9 @@ finding or a failing test, named in the commit.
   cells) and kept prefix trees in the meter reached -0.171 ns (P25),
   against -0.477 ns for B2's RTL and flow (P24; `runs/meter_carry.rst`).
   The clean run B3 takes `ABC_AREA = 0`: it met setup after the clock tree
-  (-0.067 ns against B2's -0.654 ns), but its global route has 103
-  overflows on Metal4 in one band of the west side, where B2 had two, and
-  hold at -1.4 ns before repair. The kept trees and then the reserve stage
-  on the merge and meter side are the fallbacks.
+  (-0.067 ns against B2's -0.654 ns) and after detailed routing on the
+  flow's extraction (+0.186 ns, TNS 0). The kept trees and then the
+  reserve stage on the merge and meter side are the fallbacks.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
   The integration notes (Known limits) give the exact condition on the
