@@ -31,6 +31,92 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_pins] SRAM clock pins taken off the core clock"
 
+# CHANNEL TAPS
+# The macros block Metal2 and Metal4 over their whole area, so no wire
+# crosses a tile column north or south. A register tree that joins two
+# channels of one column is routed around the column's end: in run B3 one
+# branch of the tree stepped between the channels of connection bank 0,
+# connection bank 2 and rule bank 2 six times, and at global route the
+# read registers of three banks were clocked up to 3.3 ns after the field's
+# mean (runs C7 and C8). The registers of
+# each channel therefore hang on a tap buffer at the channel's field end,
+# and the tree builder, which takes each tap as a sink of the core tree,
+# builds a tree below each tap within its channel. Registers in the edge
+# strips and the field stay on the core tree, whose wires cross the columns
+# only east and west, on Metal3 and Metal5.
+proc channel_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set columns {west {} east {}}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set side [expr {[$box xMax] < $middle ? "west" : "east"}]
+    dict lappend columns $side [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+  }
+  set inset [ord::microns_to_dbu 20]
+  set regions {}
+  dict for {side boxes} $columns {
+    if {[llength $boxes] % 2} {
+      error "the $side column has [llength $boxes] macros, not whole tiles"
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    for {set index 0} {$index < [llength $boxes]} {incr index 2} {
+      set y0 [lindex $boxes $index 1]
+      set y1 [lindex $boxes [expr {$index + 1}] 0]
+      set tap_x [expr {$side eq "west" ? $x1 - $inset : $x0 + $inset}]
+      lappend regions [list ${side}_[expr {$index / 2}] $x0 $y0 $x1 $y1 $tap_x [expr {($y0 + $y1) / 2}]]
+    }
+  }
+  return $regions
+}
+
+proc in_region {inst region} {
+  lassign $region name x0 y0 x1 y1
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc insert_channel_taps {clock_net master} {
+  set block [ord::get_db_block]
+  set taps 0
+  foreach region [channel_regions] {
+    lassign $region name x0 y0 x1 y1 tap_x tap_y
+    set moved {}
+    foreach iterm [$clock_net getITerms] {
+      if {![$iterm isOutputSignal] && [in_region [$iterm getInst] $region]} {
+        lappend moved $iterm
+      }
+    }
+    if {![llength $moved]} continue
+    set inst [odb::dbInst_create $block $master clock_channel_tap_$name]
+    set net [odb::dbNet_create $block clock_channel_tap_${name}_clk]
+    $net setSigType CLOCK
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm A] connect $clock_net
+    [$inst findITerm X] connect $net
+    set master_width [[$inst getMaster] getWidth]
+    set master_height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$tap_x - $master_width / 2}] [expr {$tap_y - $master_height / 2}]
+    $inst setPlacementStatus PLACED
+    puts "Channel tap $name: [llength $moved] clock pins"
+    incr taps
+  }
+  if {$taps == 0} {
+    error "no register clock pin lies in a channel"
+  }
+}
+
+insert_channel_taps $core_clock [$db findMaster sg13g2_buf_16]
+
 # REGISTER TREES
 # Liberty allows a fanout of 8 on every net, clock nets included, so leaf
 # clusters hold at most 8 sinks. The clock gates land on the tree builder's

@@ -201,13 +201,14 @@ finding or a failing test, named in the commit.
   column's end (2,189 um for a 641 um span in B1). In B3 one branch
   stepped between three channels six times: at global route the read
   registers of three banks were clocked up to 3.3 ns after the field's mean (slow corner),
-  which gave 103 overflows at the channel mouths and hold misses of up to
+  which added to the 103 overflows at the channel mouths and gave hold misses of up to
   -1.77 ns that the global route's repair buffered. Taps at each
   channel's field end, with the tree built below each tap, held every
   channel's registers within 0.14 ns of the field's mean on the global
   routes and halved the overflow (C8 against C7,
-  `runs/clock_tree_channel_taps.rst`). They are not in the flow, which
-  must rebuild B3's database; the next layout run takes them.
+  `runs/clock_tree_channel_taps.rst`). The clock tree stage builds them
+  since the commit after C8's record; B3, which had passed that stage, is
+  built without them, and the next clean run B4 is the first with them.
 - The SRAM inputs over 0.50 ns at slow get a buffer beside their pins in
   the closing ECO (31 in E13), and the long wire then ends at that
   buffer's input; the long wires themselves stay.
