@@ -22,8 +22,21 @@ flow's extraction (TNS -39.5 ns), on the meter's burst check into the
 verdict FIFO and the meter levels, 0.20 ns short of where B1 stood at the
 same point, and the closing ECO's sizing took it to -0.025 ns. The closing
 ECO's diode repair then stopped with DPL-0036, so B2 reached no lead
-stage, views or sign-off. The diode step is mended, and the next clean run
-also takes ABC's speed script for the meter's carry (see the open items).
+stage, views or sign-off. The diode step is mended.
+
+Run B3, of commit fe3f75c, which synthesizes with ABC's speed script for
+the meter's carry, met setup after detailed routing (+0.186 ns) and
+after its ECO stage (+0.099 ns on the flow's extraction, TNS 0), but its
+routing did not clear: its register tree joined channels of one tile
+column, its global route overflowed in one channel of the west column,
+and its ECO stage ended with 700 router markers, 691 of them shorts and
+616 in and over that channel. It
+was stopped in the closing ECO (record in `runs/clean_b3.rst`). Run B4,
+of commit 54d7bbd, builds a tree for each channel below a tap of its own
+(runs C7 and C8); it started from an empty build at fourteen threads,
+met setup and hold at the end of its global route repair (+0.054 ns,
+hold +0.053 ns at fast, 54 overflows against B3's 103) and is the next
+sign-off candidate.
 
 Run B1, of the RTL before 05840fd, built every stage from an empty folder
 at ten threads with the inputs of commit 5f79c97 (record in
@@ -207,8 +220,8 @@ finding or a failing test, named in the commit.
   channel's registers within 0.14 ns of the field's mean on the global
   routes and halved the overflow (C8 against C7,
   `runs/clock_tree_channel_taps.rst`). The clock tree stage builds them
-  since the commit after C8's record; B3, which had passed that stage, is
-  built without them, and the next clean run B4 is the first with them.
+  since commit 54d7bbd; B3 is built without them, and clean run B4 is the
+  first with them.
 - The SRAM inputs over 0.50 ns at slow get a buffer beside their pins in
   the closing ECO (31 in E13), and the long wire then ends at that
   buffer's input; the long wires themselves stay.
@@ -230,8 +243,9 @@ finding or a failing test, named in the commit.
   cells) and kept prefix trees in the meter reached -0.171 ns (P25),
   against -0.477 ns for B2's RTL and flow (P24; `runs/meter_carry.rst`).
   The clean run B3 takes `ABC_AREA = 0`: it met setup after the clock tree
-  (-0.067 ns against B2's -0.654 ns) and after detailed routing on the
-  flow's extraction (+0.186 ns, TNS 0). The kept trees and then the
+  (-0.067 ns against B2's -0.654 ns), after detailed routing on the
+  flow's extraction (+0.186 ns, TNS 0) and after its ECO stage
+  (+0.099 ns). The kept trees and then the
   reserve stage on the merge and meter side are the fallbacks.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
