@@ -1,0 +1,118 @@
+B4: clean make signoff with a register tree for each channel
+============================================================
+
+B4 is ``make signoff`` from a fresh clone of commit 54d7bbd with
+``build/`` linked to an empty folder, at fourteen threads on this machine
+(15 cores, 47 GB). 54d7bbd differs from B3's commit fe3f75c in the clock
+tree stage alone: each channel's registers hang on a tap buffer at the
+channel's field end, with the tree built below each tap (runs C7 and C8,
+``clock_tree_channel_taps.rst``). No commit was pulled into the clone.
+B3 ran beside it until 13:47, then a CI clone and the router probes D1 to
+D3 below (four threads each, one at a time).
+
+This record gives B4 as far as its ECO stage. The closing ECO was running
+when it was written, and the lead stage, views and sign-off were still to
+come.
+
+Stage times
+-----------
+
+================================  ========  ========
+Stage                             B4        B3
+================================  ========  ========
+synthesis                         0:59      0:55
+floorplan, scan, power grid       0:14      0:11
+global placement                  7:19      7:15
+detailed placement                2:28      2:04
+scan stitching                    2:10      1:44
+clock tree                        5:34      4:27
+global route                      23:24     48:22
+global route repair               2:42      8:55
+detailed route                    30:20     28:52
+antenna diodes                    33:19     38:22
+ECO, one round                    32:24     33:56
+================================  ========  ========
+
+Placement is B3's: the stages before the clock tree have the same inputs
+and thread count, and both placed 41,499 cells. The global route ended
+with 54 overflows (B3: 103), 86 of the 91 congestion reports vertical, in
+the channel of connection bank 2 in the west column (x 100 to 800 um,
+y 1,100 to 1,250 um)::
+
+    Total          2913165       1115446           38.29%             1 /  2 / 54
+
+Timing through the stages
+-------------------------
+
+Setup at the slow corner in the functional mode, as each stage's log
+prints it:
+
+=======================================  ===========  ===========
+Point                                    B4 (ns)      B3 (ns)
+=======================================  ===========  ===========
+clock tree, after repair                 -0.035       -0.067
+global route, before repair              -2.185       -3.447
+global route, after repair               -0.079       -1.189
+global route stage, end                  -1.934       -2.102
+global route repair, end                 +0.054       -1.161
+detailed route (antenna stage, before)   +0.033       +0.186
+antenna stage, end                       -0.038       +0.102
+ECO round 1, kept                        +0.160       +0.099
+=======================================  ===========  ===========
+
+TNS was 0 from the global route repair on, apart from -0.074 ns at the end
+of the antenna stage. Hold at the fast corner read +0.005 ns on the global
+routes before any repair there (B3: -1.357 ns), +0.053 ns after the repair
+stage and +0.012 ns after the ECO. The ECO stage needed one round and left
+no slew or capacitance miss and no net over the antenna ratio (49,009
+cells, 1,013,511 um2 of standard cells).
+
+Router markers
+--------------
+
+=====================================  =======  =======
+Point                                  B4       B3
+=====================================  =======  =======
+detailed route                         308      487
+antenna stage, round 1                 151      305
+antenna stage, round 2                 278      550
+ECO round 1, detailed route            101      184
+ECO round 1, after diode pass 1        202      361
+ECO round 1, after diode pass 2        298      532
+ECO round 1, after diode pass 3        389      700
+=====================================  =======  =======
+
+B4's 308 markers after detailed routing are 295 shorts and 13 spacing
+markers, 209 on Metal5 and 82 on Metal4; 201 lie west of x 835 um between
+y 1,100 and 1,300 um, in and over the channel of connection bank 2 in the
+west column. Of the 278 after the antenna stage, 181 lie there, and 160
+involve a supply net, 156 of them on Metal4; in those read, a signal wire
+on Metal4 runs a few microns over a macro's edge against the SRAM's own
+Metal4 supply stripe.
+
+Each diode pass of the ECO adds about a hundred markers, even the third,
+which added one diode for one net. Probes D1 to D3 ran the router on B4's
+antenna-stage database with the ECO's routing settings (twelve
+iterations, four threads):
+
+- D1: the router alone, nothing changed: 127 markers after its first
+  iteration, 122 after the twelfth.
+- D2: one diode pass as the ECO runs it (``repair_antennas`` with one
+  iteration, 12 diodes for 11 nets, no other cell moved, the 11 nets'
+  wires removed), then the router: 509 after its first iteration, 122
+  after the twelfth.
+- D3: the router (122 markers), then the same diode pass and the router
+  again in the same session. The diode pass now removed the wires of 35
+  nets for its 12 diodes, and the second route ended at 240 markers
+  (791 after its first iteration).
+
+A diode pass routed in a session of its own ends where the router alone
+does, while one routed after an earlier route in the same session ends
+with about twice the markers. The stages route several times in one
+session, and each of their later routes adds markers in this way.
+
+The closing ECO took the ECO's result (+0.160 ns, 389 markers) and routed
+the 55 nets of its markers anew with the router's full schedule; the whole
+design fell to 18 markers by the 56th of its 64 iterations, with its
+diode passes, the lead stage, views and sign-off still to come when this
+record was written.

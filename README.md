@@ -34,9 +34,12 @@ and its ECO stage ended with 700 router markers, 691 of them shorts and
 was stopped in the closing ECO (record in `runs/clean_b3.rst`). Run B4,
 of commit 54d7bbd, builds a tree for each channel below a tap of its own
 (runs C7 and C8); it started from an empty build at fourteen threads,
-met setup and hold at the end of its global route repair (+0.054 ns,
-hold +0.053 ns at fast, 54 overflows against B3's 103) and is the next
-sign-off candidate.
+met setup and hold from its global route repair on (+0.054 ns there,
++0.160 ns and +0.012 ns at fast after its ECO stage, 54 overflows against
+B3's 103), but its ECO stage also ended with router markers (389, against
+B3's 700). Its record (`runs/clean_b4.rst`) runs to the ECO stage; the
+closing ECO, lead stage, views and sign-off were still running when it was
+written.
 
 Run B1, of the RTL before 05840fd, built every stage from an empty folder
 at ten threads with the inputs of commit 5f79c97 (record in
@@ -232,6 +235,17 @@ finding or a failing test, named in the commit.
 - The routing-layer settings of the global route, its repair, the
   detailed route and the antenna stage are still written out in each
   script, while the ECO stages share theirs.
+- Router markers. The channel of connection bank 2 in the west column
+  is where B3's and B4's global routes overflowed (vertical, 54 in B4)
+  and where most markers stand (201 of B4's 308 after detailed routing,
+  mostly shorts on Metal5 and Metal4). Each diode pass of the antenna and
+  ECO stages then adds about a hundred markers (B4's ECO: 101, 202, 298,
+  389). A diode pass routed in a session of its own ends where the router
+  alone does (122 markers), and the same pass routed after an earlier
+  route in one session ends at 240 (probes D1 to D3, `runs/clean_b4.rst`).
+  The stages route several times in one session; routing each pass in a
+  session of its own is the next change to try. What crowds that one
+  channel is open.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement, and it is B1's worst setup path at sign-off
   (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
