@@ -8,7 +8,7 @@ tree stage alone: each channel's registers hang on a tap buffer at the
 channel's field end, with the tree built below each tap (runs C7 and C8,
 ``clock_tree_channel_taps.rst``). No commit was pulled into the clone.
 B3 ran beside it until 13:47, then a CI clone and the router probes D1 to
-D3 below (four threads each, one at a time).
+D4 below (four threads each, one at a time).
 
 This record gives B4 as far as its ECO stage. The closing ECO was running
 when it was written, and the lead stage, views and sign-off were still to
@@ -91,7 +91,7 @@ on Metal4 runs a few microns over a macro's edge against the SRAM's own
 Metal4 supply stripe.
 
 Each diode pass of the ECO adds about a hundred markers, even the third,
-which added one diode for one net. Probes D1 to D3 ran the router on B4's
+which added one diode for one net. Probes D1 to D4 ran the router on B4's
 antenna-stage database with the ECO's routing settings (twelve
 iterations, four threads):
 
@@ -105,6 +105,11 @@ iterations, four threads):
   again in the same session. The diode pass now removed the wires of 35
   nets for its 12 diodes, and the second route ended at 240 markers
   (791 after its first iteration).
+
+- D4: D2 through the flow's new diode pass (``diode_passes`` in the ECO
+  steps, running ``diode_pass.tcl`` in a session of its own), one pass
+  with the ECO's margin: 12 diodes, 122 markers, 2 nets still over the
+  ratio, all written beside the database as the stages read them.
 
 A diode pass routed in a session of its own ends where the router alone
 does, while one routed after an earlier route in the same session ends

@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_steps.tcl
 set ::clock_tree_built 1
 open_stage 5_2_route.odb func
 set_propagated_clock [all_clocks]
@@ -12,7 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # ANTENNA DIODES
 # Diodes at the gates of nets over the ratio, then the router again, up to
 # two rounds, since each round reruns the router's first pass over the whole
-# block. Diodes only: no layer jumpers, which would reroute the nets. The
+# block. The second round runs in a session of its own (diode_pass.tcl):
+# routed after the first round in one session, it had doubled the markers
+# (probes D1 to D3). Diodes only: no layer jumpers, which would reroute the nets. The
 # diode repair routes the changed nets globally, and with congestion allowed,
 # since the global router counts the detailed wires of the whole block as
 # demand. The SRAMs are plain cells while diodes go in, for the reason given
@@ -30,10 +33,10 @@ proc route_markers {} {
 # in the global route stage. Without it a net that gained a diode was guided
 # over the east column on Metal4 and Metal5, and the router left 135 shorts
 # with the macros' supply pins on that one net (run A0).
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas]
-  puts "Antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} break
+set violations [check_antennas]
+puts "Antenna round 1: $violations nets over the ratio"
+if {$violations > 0} {
+  set round 1
   set before [llength [$block getInsts]]
   set macro_blockages [block_metal4_over_macros]
   $sram_master setType CORE
@@ -51,13 +54,12 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "Antenna round $round: [route_markers] router markers"
 }
 global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.rpt
-write_db $::env(RESULTS_DIR)/5_3_antenna_candidate.odb
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas_round1.rpt
+write_edit "Antenna round 1" 5_3_antenna_candidate.odb [check_antennas]
+diode_passes "Antenna round 2" 5_3_antenna_candidate.odb $::env(REPORTS_DIR)/5_3_antenna_drc.rpt \
+  {-droute_end_iter 16 -drc_report_iter_step 4} 0 1
 
 # FIGURES ON THE NEW WIRES
-lassign [placed_area] cell_count cell_area macro_area
-puts [format "Antenna stage: %d cells, %.0f um2 of standard cells" $cell_count $cell_area]
 set setup_after [judge_database 5_3_antenna_candidate.odb 5_3_antenna "Antenna stage"]
 # The diodes load critical nets, and the ECO stage after this one repairs
 # timing on their wires: on E4's database the first round cost the worst path

@@ -33,6 +33,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   file delete $::env(RESULTS_DIR)/$candidate
   run_session eco_round.tcl [list ECO_ROLE repair ECO_DB $current ECO_SPEF $current_tag \
     ECO_ROUND $round ECO_OUT $candidate]
+  diode_passes "ECO round $round" $candidate $::env(REPORTS_DIR)/5_4_eco_round${round}_drc.rpt \
+    {-droute_end_iter 12 -drc_report_iter_step 4} 10 3
   set figures [measure $candidate 5_4_eco_round$round]
   puts "ECO round $round: [describe $figures]"
   lassign $current_figures wns tns slews

@@ -39,6 +39,8 @@ if {![info exists ::env(ECO_CLOSE_ROLE)]} {
   file delete $results/$candidate
   run_session eco_close.tcl [list ECO_CLOSE_ROLE repair ECO_DB 5_4_eco.odb ECO_SPEF $tag \
     ECO_OUT $candidate ECO_MARKERS $input_report]
+  diode_passes "Closing ECO" $candidate $::env(REPORTS_DIR)/5_5_close_drc.rpt \
+    {-droute_end_iter 64 -drc_report_iter_step 8} 10 3
   set figures [measure $candidate 5_5_close_round]
   set markers [marker_count $::env(REPORTS_DIR)/5_5_close_drc.rpt]
   set antenna_nets [antenna_count $candidate]
@@ -220,5 +222,4 @@ set drc_report $::env(REPORTS_DIR)/5_5_close_drc.rpt
 set route_options {-droute_end_iter 64 -drc_report_iter_step 8}
 set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
 puts "$label detailed route: [route_detailed $drc_report $route_options $unfinished] markers"
-set antenna_nets [repair_antenna_diodes $label $drc_report $route_options $unfinished]
-write_edit $label $::env(ECO_OUT) $antenna_nets
+write_edit $label $::env(ECO_OUT) [check_antennas]

@@ -110,6 +110,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
       ECO_CHOICE $tag.choice]
     run_session eco_lead.tcl [list ECO_LEAD_ROLE apply ECO_DB $current ECO_CHOICE $tag.choice \
       ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $reports/$current_report]
+    diode_passes "Lead ECO" $tag.odb $reports/${tag}_drc.rpt {-droute_end_iter 64 -drc_report_iter_step 8} 10 3
     set current $tag.odb
     set current_tag $tag
     set current_report ${tag}_drc.rpt
@@ -129,6 +130,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
     file delete $results/$tag.odb
     run_session eco_lead.tcl [list ECO_LEAD_ROLE repair ECO_DB $current ECO_SPEF $current_tag \
       ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $reports/$current_report]
+    diode_passes "Lead ECO" $tag.odb $reports/${tag}_drc.rpt {-droute_end_iter 64 -drc_report_iter_step 8} 10 3
     set current $tag.odb
     set current_tag $tag
     set figures [measure $current $tag]
@@ -573,7 +575,7 @@ proc finish_edit {label edit marked blockages} {
   set route_options {-droute_end_iter 64 -drc_report_iter_step 8}
   set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
   puts "$label detailed route: [route_detailed $drc_report $route_options $unfinished] markers"
-  write_edit $label $::env(ECO_OUT) [repair_antenna_diodes $label $drc_report $route_options $unfinished]
+  write_edit $label $::env(ECO_OUT) [check_antennas]
 }
 
 proc shift_gap {label} {

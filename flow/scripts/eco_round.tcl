@@ -241,5 +241,4 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_round$::env(ECO_ROUND)_drc.rpt
 set route_options {-droute_end_iter 12 -drc_report_iter_step 4}
 set unfinished $::env(RESULTS_DIR)/$::env(ECO_OUT).unfinished
 puts "$label detailed route: [route_detailed $drc_report $route_options $unfinished] markers"
-set antenna_nets [repair_antenna_diodes $label $drc_report $route_options $unfinished]
-write_edit $label $::env(ECO_OUT) $antenna_nets
+write_edit $label $::env(ECO_OUT) [check_antennas]

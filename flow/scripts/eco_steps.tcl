@@ -709,22 +709,19 @@ proc route_detailed {report options unfinished} {
 # of 10% and up to three passes. Each pass runs one iteration of the repair:
 # on a detailed-routed database a second iteration legalizes the whole
 # block, SRAMs typed as core cells included, and in run B2's closing ECO it
-# stopped with DPL-0036 on nine SRAMs. Returns the count of nets over the
-# ratio.
-proc repair_antenna_diodes {label report options unfinished} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set violations [check_antennas]
-    puts "$label, diode pass $pass: $violations nets over the antenna ratio"
-    if {$violations == 0} break
-    set blockages [block_metal4_over_macros]
-    [sram_master] setType CORE
-    repair_antennas sg13g2_antennanp -iterations 1 -diode_only -allow_congestion -ratio_margin 10
-    [sram_master] setType BLOCK
-    unblock_metal4 $blockages
-    set markers [route_detailed $report $options $unfinished]
-    puts "$label after diode pass $pass: $markers markers"
+# stopped with DPL-0036 on nine SRAMs. Each pass runs in a session of its
+# own (diode_pass.tcl): routed after an earlier route in one session, a pass
+# doubled the router's markers (probes D1 to D3). Called from a stage's own
+# session on a written database, with its count of nets over the ratio
+# beside it; returns the count after the passes.
+proc diode_passes {label database report options margin max_passes} {
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    if {[antenna_count $database] == 0} break
+    run_session diode_pass.tcl [list DIODE_DB $database DIODE_OUT $database \
+      DIODE_LABEL "$label, diode pass $pass" DIODE_REPORT $report \
+      DIODE_OPTIONS $options DIODE_MARGIN $margin]
   }
-  return [check_antennas]
+  return [antenna_count $database]
 }
 
 # The database, with its count of nets over the antenna ratio beside it.

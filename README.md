@@ -243,9 +243,11 @@ finding or a failing test, named in the commit.
   389). A diode pass routed in a session of its own ends where the router
   alone does (122 markers), and the same pass routed after an earlier
   route in one session ends at 240 (probes D1 to D3, `runs/clean_b4.rst`).
-  The stages route several times in one session; routing each pass in a
-  session of its own is the next change to try. What crowds that one
-  channel is open.
+  The antenna stage's second round and every diode pass of the ECO,
+  closing ECO and lead stages now run in a session of their own
+  (`flow/scripts/diode_pass.tcl`); on B4's antenna-stage database such a
+  pass ended at 122 markers (probe D4), but no stage has run it yet, and
+  B4 runs without it. What crowds that one channel is open.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement, and it is B1's worst setup path at sign-off
   (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
