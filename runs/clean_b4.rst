@@ -10,9 +10,9 @@ channel's field end, with the tree built below each tap (runs C7 and C8,
 B3 ran beside it until 13:47, then a CI clone and the router probes D1 to
 D4 below (four threads each, one at a time).
 
-This record gives B4 as far as its ECO stage. The closing ECO was running
-when it was written, and the lead stage, views and sign-off were still to
-come.
+This record gives B4 as far as its closing ECO under 54d7bbd and its
+restart from the antenna stage under e400320 (last section). The lead
+stage, views and sign-off were still to come when it was written.
 
 Stage times
 -----------
@@ -117,7 +117,20 @@ with about twice the markers. The stages route several times in one
 session, and each of their later routes adds markers in this way.
 
 The closing ECO took the ECO's result (+0.160 ns, 389 markers) and routed
-the 55 nets of its markers anew with the router's full schedule; the whole
-design fell to 18 markers by the 56th of its 64 iterations, with its
-diode passes, the lead stage, views and sign-off still to come when this
-record was written.
+the 55 nets of its markers anew with the router's full schedule: 7 markers
+after 64 iterations. Its first diode pass (6 nets over the ratio), routed
+in the same session, started again at 739 markers and stood at 15 after
+eleven of its 64 iterations.
+
+Restarted from the antenna stage
+--------------------------------
+
+B4 was stopped there at 16:13, with two more diode passes and the lead
+stage, each routed in one session with the rest, still ahead, and the
+clone was brought to commit e400320, whose antenna, ECO, closing ECO and
+lead stages route each diode pass in a session of its own. ``make
+signoff`` then redid the antenna stage and goes on from there. The stages
+before it have the same inputs at 54d7bbd and e400320, so B4 stands for a
+clean run of e400320 as long as the flow repeats exactly at fourteen
+threads, as B1 to B3 did. The figures above from the antenna stage on are
+those of the first pass, under 54d7bbd.

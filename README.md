@@ -37,9 +37,11 @@ of commit 54d7bbd, builds a tree for each channel below a tap of its own
 met setup and hold from its global route repair on (+0.054 ns there,
 +0.160 ns and +0.012 ns at fast after its ECO stage, 54 overflows against
 B3's 103), but its ECO stage also ended with router markers (389, against
-B3's 700). Its record (`runs/clean_b4.rst`) runs to the ECO stage; the
-closing ECO, lead stage, views and sign-off were still running when it was
-written.
+B3's 700). Its closing ECO then routed down to 7 markers before its diode
+passes. B4 was restarted from the antenna stage at commit e400320, which
+routes each diode pass in a session of its own, and had not reached its
+lead stage, views or sign-off when this was written (record in
+`runs/clean_b4.rst`).
 
 Run B1, of the RTL before 05840fd, built every stage from an empty folder
 at ten threads with the inputs of commit 5f79c97 (record in
@@ -246,8 +248,8 @@ finding or a failing test, named in the commit.
   The antenna stage's second round and every diode pass of the ECO,
   closing ECO and lead stages now run in a session of their own
   (`flow/scripts/diode_pass.tcl`); on B4's antenna-stage database such a
-  pass ended at 122 markers (probe D4), but no stage has run it yet, and
-  B4 runs without it. What crowds that one channel is open.
+  pass ended at 122 markers (probe D4). B4 was restarted from the antenna
+  stage with it. What crowds that one channel is open.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement, and it is B1's worst setup path at sign-off
   (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
