@@ -134,3 +134,25 @@ before it have the same inputs at 54d7bbd and e400320, so B4 stands for a
 clean run of e400320 as long as the flow repeats exactly at fourteen
 threads, as B1 to B3 did. The figures above from the antenna stage on are
 those of the first pass, under 54d7bbd.
+
+The redone stages read the same input figures as the first pass (setup
++0.033 ns before the antenna stage, 798 nets over the ratio, 1,688 diodes
+and 151 markers after its first round), and from there:
+
+=======================================  =============  =============
+Point                                    54d7bbd        e400320
+=======================================  =============  =============
+antenna stage, round 2                   278 markers    130 markers
+antenna stage, end, setup                -0.038 ns      -0.056 ns
+ECO round 1, detailed route              101 markers    95 markers
+ECO round 1, after diode pass 1          202 markers    45 markers
+ECO round 1, after diode pass 2          298 markers    45 markers
+ECO round 1, after diode pass 3          389 markers    (not needed)
+ECO stage, end, setup                    +0.160 ns      +0.142 ns
+=======================================  =============  =============
+
+Under e400320 the ECO stage kept its one round with TNS 0, hold
++0.011 ns at fast, no slew or capacitance miss, no net over the antenna
+ratio and 45 markers (49,021 cells, 1,013,602 um2 of standard cells). The
+closing ECO, lead stage, views and sign-off were still to come when this
+was written.

@@ -39,7 +39,8 @@ met setup and hold from its global route repair on (+0.054 ns there,
 B3's 103), but its ECO stage also ended with router markers (389, against
 B3's 700). Its closing ECO then routed down to 7 markers before its diode
 passes. B4 was restarted from the antenna stage at commit e400320, which
-routes each diode pass in a session of its own, and had not reached its
+routes each diode pass in a session of its own: its ECO stage then ended
+at +0.142 ns with 45 markers, against 389 before. It had not reached its
 lead stage, views or sign-off when this was written (record in
 `runs/clean_b4.rst`).
 
@@ -249,7 +250,8 @@ finding or a failing test, named in the commit.
   closing ECO and lead stages now run in a session of their own
   (`flow/scripts/diode_pass.tcl`); on B4's antenna-stage database such a
   pass ended at 122 markers (probe D4). B4 was restarted from the antenna
-  stage with it. What crowds that one channel is open.
+  stage with it, and its ECO's diode passes then took the markers from 95
+  to 45 instead of from 101 to 389. What crowds that one channel is open.
 - S6 (merge result through the meter's select, add and burst check) has no
   margin at placement, and it is B1's worst setup path at sign-off
   (+0.116 ns). In B2 it is the worst after detailed routing (-0.769 ns,
