@@ -461,8 +461,10 @@ into clk through a synchronizer and is acknowledged back the same way. The
 core clears done when it sees the request, sends a March already under way
 back to its last entry guard, and raises the acknowledge a cycle later.
 Until the acknowledge arrives the status captures 0. Done crosses into
-tap_tck through a synchronizer. The fail flags change only while done is
-0, have no reset, and are captured only while done is seen. Codes and register lengths are given in the Interface note, section
+tap_tck through a synchronizer, which a core reset also clears at once,
+whatever TCK does, so from a core reset on the status captures 0 until
+the next done. The fail flags change only while done is 0, have no reset,
+and are captured only while done is seen. Codes and register lengths are given in the Interface note, section
 TAP, and the procedure in the Test description.
 
 Floorplan

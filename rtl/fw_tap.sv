@@ -8,6 +8,7 @@ module fw_tap #(
   input  logic        tap_tdi,
   output logic        tap_tdo,
   input  logic        scan_en,
+  input  logic        core_rst_n,           // clk-domain core reset, rst_n itself in test mode
 
   output logic        test_mode,
   output logic        bist_mode,
@@ -145,9 +146,18 @@ module fw_tap #(
   end
 
   // DONE SYNCHRONIZER
+  // The core reset clears it as well, at once, whatever TCK does: the core
+  // clears done in the same reset, and the run that follows clears the fail
+  // flags only at its entry, after the TAP has stopped showing done. Done is 0
+  // while the core is in reset and for thousands of clk cycles after, so the
+  // release needs no synchronizer.
+  logic done_sync_rst_n;
+
+  assign done_sync_rst_n = tap_trst_n && core_rst_n;
+
   fw_sync u_done_sync (
     .clk   (tap_tck),
-    .rst_n (tap_trst_n),
+    .rst_n (done_sync_rst_n),
     .d     (bist_done),
     .q     (done_sync)
   );

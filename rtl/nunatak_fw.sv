@@ -553,6 +553,7 @@ module nunatak_fw #(
     .tap_tdi         (tap_tdi),
     .tap_tdo         (tap_tdo),
     .scan_en         (scan_en),
+    .core_rst_n      (core_rst_n),
     .test_mode       (test_mode),
     .bist_mode       (bist_mode),
     .run_request     (run_request),

@@ -77,13 +77,19 @@ reason = "held by the core while its acknowledge level is high, and sampled by t
 [[crossing]]
 scheme = "qualified"
 from = ["g_rule[*].u_bank.bist_fail", "g_conn[*].u_bank.bist_fail"]
-reason = "sticky fail flags, which change only while done is 0: they clear at the end of a run's entry and are set during the March, and a core reset leaves them. The TAP raises its run request at the Update-IR and captures the flags into MBIST_STATUS only while its synchronized done is 1 and that request has been acknowledged"
+reason = "sticky fail flags, which change only while done is 0: they clear at the end of a run's entry and are set during the March, and a core reset leaves them. The TAP raises its run request at the Update-IR and captures the flags into MBIST_STATUS only while its synchronized done is 1 and that request has been acknowledged. A core reset clears that synchronized done at once, whatever TCK does, long before the run that follows clears the flags at its entry"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously and released through a reset synchronizer in each domain it resets (rst_n in clk, and in reg_clk for the register port's acknowledge; reg_rst_n in reg_clk)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_sync_core.released"]
+to = ["u_tap.u_done_sync.*"]
+reason = "the core reset, as released in clk, also clears the TAP's done synchronizer, so that the TAP stops showing done from the reset on even with TCK stopped. Assertion is asynchronous. Its input, BIST done, is 0 while the core is in reset and until a run has finished after the release (at least 5,120 clk cycles), so the release cannot change either flop, whatever its timing to tap_tck"
 
 [[crossing]]
 scheme = "other"

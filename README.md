@@ -279,11 +279,7 @@ finding or a failing test, named in the commit.
   it is not valid, so the mutant stays a listed survivor.
 - The TAP's run request and its acknowledge form a handshake that ends
   within seven TCK cycles while TCK is at most a quarter of clk (the rated
-  ratio is 1 to 5.9). With BIST mode set, a core reset restarts the run
-  and the fail flags clear about 535 clk cycles later; with TCK below about
-  450 kHz the TAP can then still show the old done with the new flags
-  (12 of 24 phases at 167 kHz in a directed RTL check, none at 500 kHz or
-  20 MHz). A `tap_trst_n` within about one clk cycle of the falling edge
+  ratio is 1 to 5.9). A `tap_trst_n` within about one clk cycle of the falling edge
   in Update-IR can cancel the request before the core takes it, and the
   previous result then stays visible.
 - Mutant survivors 16 (`u_tap.u_acknowledge_sync.q` stuck at 1) and 100
