@@ -85,7 +85,7 @@
       "+test=meter",
       "+test=tap_bist",
       "+test=bist_trst",
-      "+test=bist_fault +sram_faults=ffff,00ff,0f0f,3333,5555,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800",
+      "+test=bist_fault +sram_faults=ffff,00ff,0f0f,3333,5555,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800",
       "+test=bist_rerun"
     ]
   },

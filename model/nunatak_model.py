@@ -73,7 +73,7 @@ OP_END, OP_KEY, OP_SYNC, OP_WRITE, OP_READ, OP_WAIT, OP_WAIT_TIME, OP_POLL, \
     OP_TAP_DR, OP_TAP_POLL, OP_COUNT_CHECK, OP_PHASE, OP_EPOCH, OP_NO_ACCEPT, \
     OP_HORIZON, OP_TAP_IDLE, OP_TICK_PERIOD, OP_TEST_RESET, OP_READ_RANGE, \
     OP_BACKGROUND_WAIT, OP_TAP_TLR, OP_TCK_PERIOD, OP_WATCHDOG, OP_RESET_ACCESS, \
-    OP_CREDIT_CHECK, OP_INSERT_CHECK = range(31)
+    OP_CREDIT_CHECK, OP_INSERT_CHECK, OP_TAP_STOP_RESET = range(32)
 
 # Key flags
 KEY_ALT_SWITCH = 1 << 0
@@ -96,6 +96,14 @@ TAP_FIGURE_START = 1 << 0            # TAP IR: print the Update-IR time as bist_
 POLL_FIGURE_END = 1 << 2             # TAP poll: print the capture that shows done as bist_end_ns
 ACCESS_WRITE = 1 << 0                # access across a core reset: a write
 ACCESS_IN_RESET = 1 << 1             # access across a core reset: raised while rst_n is low
+STOP_TCK_RUNNING = 1 << 0            # core reset under the TAP: TCK keeps running
+STOP_DONE_CROSSING = 1 << 1          # core reset under the TAP: 0 also taken, done may still be crossing
+
+# TAP controller states, numbered as in the bench
+TAP_IDLE = 1
+TAP_SELECT_DR = 2
+TAP_CAPTURE_DR = 3
+TAP_PAUSE_DR = 6
 
 
 def meters_of_top(path=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'nunatak_fw.sv')):
@@ -618,7 +626,7 @@ class Program:
             | ((second & 0xFFFFFF) << 208) | ((third & 0xFFFFFF) << 184) \
             | ((epoch & 0xFF) << 176) | ((expected & 0xFFFFFFFF) << 144) | (key & ((1 << 144) - 1))
         self.records.append(value)
-        if op in (OP_EPOCH, OP_CORE_RESET, OP_TEST_RESET):
+        if op in (OP_EPOCH, OP_CORE_RESET, OP_TEST_RESET, OP_TAP_STOP_RESET):
             self.epochs += 1
 
     def next_tag(self, key):
@@ -801,6 +809,16 @@ class Program:
         that many clk cycles, and STATUS is read under status_mask at the end."""
         self.emit(OP_TAP_IR, flags=TAP_FIGURE_START if figure else 0, data=instruction, count=length,
                   address=pause_after, expected=stop, first=status, second=status_mask)
+
+    def tap_stop_reset(self, state, status, restart=0, reset_delay=20, reset_cycles=4, running=False,
+                       crossing=False):
+        """A core reset after the falling edge of TCK in a controller state, and the
+        MBIST_STATUS capture that follows. TCK stands low until restart clk cycles
+        after the release, or with running keeps its period."""
+        flags = (STOP_TCK_RUNNING if running else 0) | (STOP_DONE_CROSSING if crossing else 0)
+        self.emit(OP_TAP_STOP_RESET, flags=flags, address=state, data=reset_delay, mask=reset_cycles,
+                  count=restart, expected=status)
+        self.model.core_reset()
 
     def tap_tlr(self, stop=0, status=0, status_mask=0):
         self.emit(OP_TAP_TLR, count=stop, data=status, mask=status_mask)
@@ -2340,7 +2358,20 @@ def run_bist_rerun(rng):
 # RUN: BIST WITH FAULTY MACROS
 RERUN_TCK = [(50, offset, 70) for offset in range(22)] + [(200, offset, 30) for offset in range(3)] \
     + [(1000, offset, 10) for offset in range(2)]
-FAULT_MASKS = (0xFFFF, 0x00FF, 0x0F0F, 0x3333, 0x5555) + (0x0800,) * (len(RERUN_TCK) + 1)
+
+# Core resets with BIST mode set: controller state where TCK stops, clk cycles
+# from the release of rst_n to the restart, and whether the run that follows
+# the reset has set done by then (about 5,700 cycles after the release)
+STOP_RESETS = [(TAP_SELECT_DR, 300, False), (TAP_SELECT_DR, 1500, False), (TAP_SELECT_DR, 3000, False),
+               (TAP_SELECT_DR, 7000, True), (TAP_CAPTURE_DR, 300, False), (TAP_CAPTURE_DR, 1500, False),
+               (TAP_IDLE, 1500, False), (TAP_IDLE, 7000, True), (TAP_PAUSE_DR, 1500, False)]
+
+# With TCK running at 6 us instead: state and clk cycles from its falling edge there to rst_n
+SLOW_RESETS = [(TAP_SELECT_DR, 20), (TAP_SELECT_DR, 300), (TAP_CAPTURE_DR, 20)]
+SLOW_TCK_NS = 6000
+
+FAULT_MASKS = (0xFFFF, 0x00FF, 0x0F0F, 0x3333, 0x5555) + (0x0800,) * (len(RERUN_TCK) + 1) \
+    + (0x0800,) * (1 + len(STOP_RESETS) + len(SLOW_RESETS))
 FAULT_PLUSARG = '+sram_faults=' + ','.join('%04x' % mask for mask in FAULT_MASKS)
 
 
@@ -2350,8 +2381,9 @@ def run_bist_fault(rng):
     The first run has every macro faulty. The four after it give each macro its
     own pattern of four flags, so a status bit that reports another macro shows.
     The runs after those have SRAM 11 faulty and each starts in the exit sweep of
-    the one before. The bench takes the masks from the same plusarg as the SRAM
-    model.
+    the one before. The last ones start from core resets made while BIST mode is
+    set, each entry taking the next mask. The bench takes the masks from the same
+    plusarg as the SRAM model.
     """
     p = Program('bist_fault')
     p.notes.append('BIST runs with stuck read bits in chosen macros; needs %s.' % FAULT_PLUSARG)
@@ -2392,6 +2424,26 @@ def run_bist_fault(rng):
     for _ in range(20):
         p.key(make_key(random_client(rng), SERVER, rng.randrange(1024, 65536), 80, 6, 1, 1, 64))
     p.check_counters()
+
+    # Core resets with BIST mode set after a run that reads 17'h01001. The TAP
+    # stands in one controller state with TCK stopped, or runs at 167 kHz, and
+    # the first capture after the reset must read 0 until the next run's done,
+    # then that run's flags. A Select-DR-Scan stop leaves one TCK edge before
+    # the capture, too few for a done set during the stop to cross.
+    stop_masks = FAULT_MASKS[-len(STOP_RESETS) - len(SLOW_RESETS):]
+    p.tap_ir(IR_MBIST_RUN)
+    p.tap_ir(IR_MBIST_STATUS)
+    p.emit(OP_TAP_POLL, flags=POLL_FAULTS, address=0, count=70)
+    for (state, restart, done), mask in zip(STOP_RESETS, stop_masks):
+        p.tap_stop_reset(state, (mask << 1) | 1 if done else 0, restart=restart,
+                         crossing=done and state == TAP_SELECT_DR)
+        p.emit(OP_TAP_POLL, flags=POLL_FAULTS, address=0, count=70)
+    for state, delay in SLOW_RESETS:
+        p.tck_period(SLOW_TCK_NS)
+        p.tap_stop_reset(state, 0, reset_delay=delay, running=True)
+        p.tck_period(50)
+        p.emit(OP_TAP_POLL, flags=POLL_FAULTS, address=0, count=70)
+    bist_leave(p)
     p.end()
     return p
 

@@ -37,6 +37,7 @@ module nunatak_fw_tb;
   localparam int OP_RESET_ACCESS = 28;
   localparam int OP_CREDIT_CHECK = 29;
   localparam int OP_INSERT_CHECK = 30;
+  localparam int OP_TAP_STOP_RESET = 31;
 
   localparam logic [7:0] KEY_ALT_SWITCH = 8'h01;
   localparam logic [7:0] KEY_ALT_PHASE = 8'h02;
@@ -45,6 +46,9 @@ module nunatak_fw_tb;
   localparam logic [7:0] KEY_BACK_TO_BACK = 8'h10;
   localparam logic [7:0] KEY_UNCHECKED = 8'h20;
   localparam logic [7:0] KEY_EITHER = 8'h40;
+
+  localparam logic [7:0] STOP_TCK_RUNNING = 8'h01;   // TCK keeps running through the core reset
+  localparam logic [7:0] STOP_DONE_CROSSING = 8'h02; // 0 also taken, done may not have crossed yet
 
   localparam int INIT_CYCLES = 512;                  // init sweep, one word of every SRAM per cycle
   localparam int LATENCY_CYCLES = 6;                 // accept to verdict_valid into an empty FIFO
@@ -860,6 +864,106 @@ module nunatak_fw_tb;
     $display("%s: BIST done after %0d polls that saw it running, fail flags %04h", test_name, busy, expected);
   endtask
 
+  function automatic string tap_state_name(input logic [3:0] state);
+    case (state)
+      TAP_IDLE: return "Run-Test/Idle";
+      TAP_SELECT_DR: return "Select-DR-Scan";
+      TAP_CAPTURE_DR: return "Capture-DR";
+      TAP_PAUSE_DR: return "Pause-DR";
+      default: return $sformatf("controller state %0d", state);
+    endcase
+  endfunction
+
+  // A core reset while TCK stands low in one controller state, or runs on
+  // slowly, then one MBIST_STATUS capture at the first Capture-DR after it.
+  // rst_n falls data_of(r) clk cycles after the falling edge in that state and
+  // stays low for mask_of(r) cycles. A stopped TCK starts again with a rising
+  // edge count_of(r) clk cycles after the release.
+  task automatic tap_stop_reset(input record_t r);
+    logic [3:0] state;
+    logic [31:0] status;
+    bit running;
+    bit either;
+    real release_ns;
+    string clock;
+    string alternative;
+    state = address_of(r)[3:0];
+    running = (flags_of(r) & STOP_TCK_RUNNING) != 0;
+    either = (flags_of(r) & STOP_DONE_CROSSING) != 0;
+    clock = running ? $sformatf("running at %0.0f ns", 2.0 * tck_half_ns) : "stopped";
+    alternative = either ? " or 00000" : "";
+
+    // into the state
+    tap_to_idle();
+    case (state)
+      TAP_IDLE: tap_move(1'b0);
+      TAP_SELECT_DR: tap_move(1'b1);
+      TAP_CAPTURE_DR: begin
+        tap_move(1'b1);                              // Select-DR
+        tap_move(1'b0);                              // Capture-DR
+      end
+      TAP_PAUSE_DR: begin
+        tap_move(1'b1);                              // Select-DR
+        tap_move(1'b0);                              // Capture-DR
+        tap_move(1'b1);                              // Exit1-DR
+        tap_move(1'b0);                              // Pause-DR
+      end
+      default: begin
+        fail($sformatf("no TCK stop in %s", tap_state_name(state)));
+        return;
+      end
+    endcase
+
+    // core reset after the falling edge there
+    @(negedge tap_tck);
+    tap_tms = state == TAP_IDLE || state == TAP_PAUSE_DR;
+    tap_tdi = 1'b0;
+    tck_stopped = !running;
+    status_captured = 1'b0;
+    repeat (int'(data_of(r))) @(posedge clk);
+    core_reset_pulse(int'(mask_of(r)));
+    release_ns = $realtime;
+    if (tap_state_seen != state)
+      fail($sformatf("TCK left %s before the core reset had ended", tap_state_name(state)));
+    if (!running) begin
+      repeat (int'(count_of(r))) @(posedge clk);
+      tck_stopped = 1'b0;
+    end
+    @(posedge tap_tck);
+
+    // on to Shift-DR, which the capture enters
+    case (state)
+      TAP_IDLE: begin
+        tap_move(1'b0);                              // Capture-DR
+        tap_move(1'b0);                              // Shift-DR
+      end
+      TAP_SELECT_DR: tap_move(1'b0);                 // Shift-DR
+      TAP_PAUSE_DR: begin
+        tap_move(1'b1);                              // Update-DR
+        tap_move(1'b1);                              // Select-DR
+        tap_move(1'b0);                              // Capture-DR
+        tap_move(1'b0);                              // Shift-DR
+      end
+      default: ;
+    endcase
+    tap_shift(17, 32'd0, 0, status);
+    tap_move(1'b1);                                  // Update-DR
+    tap_move(1'b0);                                  // Run-Test/Idle
+
+    if (!status_captured) begin
+      fail($sformatf("no MBIST_STATUS capture after the core reset in %s", tap_state_name(state)));
+      return;
+    end
+    $display("%s: core reset with TCK %s in %s, MBIST_STATUS %05h captured %0.1f clk cycles after the release",
+             test_name, clock, tap_state_name(state), status[16:0], (status_capture_ns - release_ns) / clk_period);
+    if (status[16:0] != expected_of(r)[16:0] && !(either && status[16:0] == 17'd0))
+      fail($sformatf("MBIST_STATUS captured %05h %0.1f clk cycles after a core reset with TCK %s in %s, expected %05h%s",
+                     status[16:0], (status_capture_ns - release_ns) / clk_period, clock, tap_state_name(state),
+                     expected_of(r)[16:0], alternative));
+    else
+      status_check(status[16:0], status_capture_ns);
+  endtask
+
   // RESETS
   task automatic core_reset_enter();
     rst_n = 1'b0;
@@ -1191,6 +1295,7 @@ module nunatak_fw_tb;
           $display("%s: %0d first cycles of a slot checked against the credit", test_name, credit_checked);
       end
       OP_INSERT_CHECK: insert_check(r);
+      OP_TAP_STOP_RESET: tap_stop_reset(r);
       OP_TAP_DR: begin
         tap_dr(int'(count_of(r)), data_of(r), int'(address_of(r)), value);
         if ((value & mask_of(r)) != (expected_of(r) & mask_of(r)))

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 PERIOD_NS=8.51
 RUNS=(workload reset_core reset_reg_tap rule_load flow ageing meter tap_bist bist_trst bist_fault bist_rerun)
-declare -A EXTRA=([bist_fault]="+sram_faults=ffff,00ff,0f0f,3333,5555,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800")
+declare -A EXTRA=([bist_fault]="+sram_faults=ffff,00ff,0f0f,3333,5555,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800,0800")
 OUT=build/bench/run
 JOBS=4
 MINUTES=5
