@@ -153,6 +153,43 @@ ECO stage, end, setup                    +0.160 ns      +0.142 ns
 
 Under e400320 the ECO stage kept its one round with TNS 0, hold
 +0.011 ns at fast, no slew or capacitance miss, no net over the antenna
-ratio and 45 markers (49,021 cells, 1,013,602 um2 of standard cells). The
-closing ECO, lead stage, views and sign-off were still to come when this
-was written.
+ratio and 45 markers (49,021 cells, 1,013,602 um2 of standard cells).
+
+Its closing ECO routed the 45 markers' nets anew with the full schedule.
+The router's count fell to 29 by its 14th iteration and then stayed
+between 11 and 47 (11 at iterations 43 to 53, 13 at the 58th), with the
+remaining shorts where a net crosses a Metal5 supply strap just inside an
+SRAM's edge: on Metal5 across the strap, or on Metal4 over the macro's
+own supply stripes (connection banks 0 and 2, rule bank 0). The run was
+stopped there at its 59th iteration, when the session ended.
+
+B4 is not continued. Its RTL lacks commit 7c805c0, which has the core
+reset clear the TAP's done synchronizer, so a layout of it cannot be
+signed off for the current RTL. Clean run B5 lays out that RTL with the
+same flow (``clean_b5.rst``).
+
+Channel mouth
+-------------
+
+On B4's ECO database, the horizontal wires that cross the line x = 820 um,
+a few microns west of the west column's east edge, were counted by band
+from the DEF:
+
+====================================  ========  ========  ============
+Band (y, um)                          Metal3    Metal5    over SRAMs
+====================================  ========  ========  ============
+rule bank 0, 204 to 287               130       124
+connection bank 0, 677 to 760         143       133       16
+connection bank 2, 1,149 to 1,232     152       136       53
+rule bank 2, 1,622 to 1,705           136       126
+====================================  ========  ========  ============
+
+The wires over the SRAMs are on Metal5, within 30 um of the channel.
+An 83 um channel holds 198 tracks on each of Metal3 and Metal5 at
+0.42 um, and its three Metal5 supply straps (4.20 um) take about 33 of
+the Metal5 ones. Connection bank 2's mouth therefore carries about 288
+wires on some 363 tracks, and 53 more pass over its SRAMs' edges. Over an
+SRAM, a net can change rows only on Metal4, which the macro's obstruction
+and supply stripes fill, so a net on a Metal5 row beyond the first strap
+inside the edge can reach the channel only by crossing that strap. This
+is where the closing ECO's last shorts stood.
