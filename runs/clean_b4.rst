@@ -156,8 +156,8 @@ Under e400320 the ECO stage kept its one round with TNS 0, hold
 ratio and 45 markers (49,021 cells, 1,013,602 um2 of standard cells).
 
 Its closing ECO routed the 45 markers' nets anew with the full schedule.
-The router's count fell to 29 by its 14th iteration and then stayed
-between 11 and 47 (11 at iterations 43 to 53, 13 at the 58th), with the
+The router's count fell to 28 by its 16th iteration and then stayed
+between 11 and 69 (11 from the 43rd to the 53rd, 13 at the 58th), with the
 remaining shorts where a net crosses a Metal5 supply strap just inside an
 SRAM's edge: on Metal5 across the strap, or on Metal4 over the macro's
 own supply stripes (connection banks 0 and 2, rule bank 0). The run was
