@@ -103,11 +103,20 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
   set current_tag 5_6_lead_input
   set current_report $input_report
   set lead 0
+  set chosen 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     set tag 5_6_lead_clock$pass
     file delete $results/$tag.odb $results/$tag.choice
     run_session eco_lead.tcl [list ECO_LEAD_ROLE choose ECO_DB $current ECO_SPEF $current_tag \
       ECO_CHOICE $tag.choice]
+    set stream [open $results/$tag.choice]
+    set choice [read $stream]
+    close $stream
+    if {[regexp -line {^set root_chain none$} $choice]} {
+      puts "Lead ECO pass $pass: no root chain fits"
+      break
+    }
+    set chosen 1
     run_session eco_lead.tcl [list ECO_LEAD_ROLE apply ECO_DB $current ECO_CHOICE $tag.choice \
       ECO_OUT $tag.odb ECO_DRC ${tag}_drc.rpt ECO_MARKERS $reports/$current_report]
     diode_passes "Lead ECO" $tag.odb $reports/${tag}_drc.rpt {-droute_end_iter 64 -drc_report_iter_step 8} 10 3
@@ -124,6 +133,11 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
 
   # REPAIR on the extraction, where the lead has left setup, slew or
   # capacitance misses, router markers or nets over the antenna ratio.
+  if {!$chosen} {
+    puts "Lead ECO result: no chain was chosen, and the closing stage's result passes unchanged"
+    file copy -force $results/$input $results/5_6_lead.odb
+    exit
+  }
   lassign $figures wns tns slews caps
   if {$wns < 0 || $slews > 0 || $caps > 0 || $markers > 0 || $antenna_nets > 0} {
     set tag 5_6_lead_repair
@@ -479,8 +493,15 @@ if {$::env(ECO_LEAD_ROLE) eq "choose"} {
       set best [list $candidate $miss]
     }
   }
+  # Without a fitting root chain the stage keeps its input, and the lead
+  # stays missed.
   if {$best eq ""} {
-    error "no root chain gives a shortest lead under [lindex $lead_window 1] ns at slow with $fast_floor ns at fast"
+    puts "Lead ECO: no root chain gives a shortest lead under [lindex $lead_window 1] ns at slow with $fast_floor ns at fast"
+    set stream [open $::env(RESULTS_DIR)/$::env(ECO_CHOICE) w]
+    puts $stream "# Written by eco_lead.tcl (role choose) from $::env(ECO_DB): no root chain fits."
+    puts $stream [list set root_chain none]
+    close $stream
+    exit
   }
   set root [lindex $best 0]
   set_root_chain clk $root
