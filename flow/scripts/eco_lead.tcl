@@ -55,6 +55,14 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
   set results $::env(RESULTS_DIR)
   set reports $::env(REPORTS_DIR)
 
+  # The stage's result, dated now: a copy keeps its source's date, which
+  # is older than the stage's stamp when the input passes unchanged, and
+  # make would then redo the stage on every call.
+  proc keep_database {source target} {
+    file copy -force $source $target
+    file mtime $target [clock seconds]
+  }
+
   # The project's offset script on an extracted database: 1 if the lead is
   # met, 0 if it is missed; a measurement that did not run stops the stage.
   proc lead_met {database tag} {
@@ -135,7 +143,7 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
   # capacitance misses, router markers or nets over the antenna ratio.
   if {!$chosen} {
     puts "Lead ECO result: no chain was chosen, and the closing stage's result passes unchanged"
-    file copy -force $results/$input $results/5_6_lead.odb
+    keep_database $results/$input $results/5_6_lead.odb
     exit
   }
   lassign $figures wns tns slews caps
@@ -157,10 +165,10 @@ if {![info exists ::env(ECO_LEAD_ROLE)]} {
   lassign $figures wns tns slews caps
   if {$lead && $wns >= 0 && $slews == 0 && $caps == 0 && $markers == 0 && $antenna_nets == 0} {
     puts "Lead ECO result: $current is kept"
-    file copy -force $results/$current $results/5_6_lead.odb
+    keep_database $results/$current $results/5_6_lead.odb
   } else {
     puts "Lead ECO result: $current is not kept, and the closing stage's result passes unchanged"
-    file copy -force $results/$input $results/5_6_lead.odb
+    keep_database $results/$input $results/5_6_lead.odb
   }
   exit
 }
