@@ -323,18 +323,18 @@ the traffic run.
      - Drop on ``VDD``
      - Drop on ``VSS``
    * - March C- (BIST run)
-     - 134.2
-     - 0.54%
-     - 0.54%
+     - 131.5
+     - 0.47%
+     - 0.49%
    * - Sustained stream (traffic run)
-     - 92.6
-     - 0.40%
-     - 0.39%
+     - 90.0
+     - 0.36%
+     - 0.36%
 
-BIST is the greater. At 1.25 times its power the block drops 0.68% on
-either rail, which leaves 1.32% of the 2% to the chip's TopMetal2 grid and
-pads. These figures are from run B2's routed database before the antenna
-stage, at the slow corner.
+BIST is the greater. At 1.25 times its power the block drops 0.59% on
+``VDD`` and 0.61% on ``VSS``, which leaves 1.39% of the 2% to the chip's
+TopMetal2 grid and pads. These figures are from run B5's final database
+at the slow corner (``signoff run --only power,ir`` with each window).
 
 Test
 ----
