@@ -54,3 +54,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "ECO result: $current, [describe $current_figures]"
 file copy -force $::env(RESULTS_DIR)/$current $::env(RESULTS_DIR)/5_4_eco.odb
+# A copy keeps its source's date, which is older than the stage's stamp
+# when no round is kept, and make would then redo the stage on every call.
+file mtime $::env(RESULTS_DIR)/5_4_eco.odb [clock seconds]

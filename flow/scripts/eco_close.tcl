@@ -56,6 +56,8 @@ if {![info exists ::env(ECO_CLOSE_ROLE)]} {
     puts "Closing ECO round is kept"
     file copy -force $results/$candidate $results/5_5_close.odb
   }
+  # dated now, as in the ECO stage
+  file mtime $results/5_5_close.odb [clock seconds]
   exit
 }
 if {$::env(ECO_CLOSE_ROLE) ne "repair"} {
