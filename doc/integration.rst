@@ -137,7 +137,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at the registers, from the clock pin, on
-the final database of the clean run B1 with the SPEF views of each
+the final database of the clean run B5 with the SPEF views of each
 corner, as ``scripts/clock_report.py`` measures it.
 Each arrival is the mean of its early and late values.
 
@@ -154,81 +154,82 @@ Each arrival is the mean of its early and late values.
      - Skew (ns)
    * - clk
      - slow
-     - 7,381
-     - 3.277
-     - 3.608
-     - 4.044
-     - 0.767
+     - 7,386
+     - 2.717
+     - 3.051
+     - 3.354
+     - 0.637
    * - clk
      - typ
-     - 7,381
-     - 2.103
-     - 2.314
-     - 2.677
-     - 0.574
+     - 7,386
+     - 1.765
+     - 1.961
+     - 2.155
+     - 0.391
    * - clk
      - fast
-     - 7,381
-     - 1.451
-     - 1.593
-     - 1.903
-     - 0.452
+     - 7,386
+     - 1.228
+     - 1.354
+     - 1.490
+     - 0.262
    * - reg_clk
      - slow
-     - 88
-     - 3.936
-     - 3.948
-     - 4.005
-     - 0.069
-   * - reg_clk
-     - typ
-     - 88
-     - 2.461
-     - 2.469
-     - 2.500
-     - 0.039
-   * - reg_clk
-     - fast
-     - 88
-     - 1.645
-     - 1.652
-     - 1.680
-     - 0.035
-   * - tap_tck
-     - slow
-     - 61
-     - 0.921
-     - 0.939
-     - 1.015
-     - 0.094
-   * - tap_tck
-     - typ
-     - 61
-     - 0.584
-     - 0.593
-     - 0.645
-     - 0.060
-   * - tap_tck
-     - fast
-     - 61
-     - 0.388
-     - 0.397
-     - 0.431
+     - 91
+     - 3.365
+     - 3.389
+     - 3.409
      - 0.044
+   * - reg_clk
+     - typ
+     - 91
+     - 2.106
+     - 2.127
+     - 2.136
+     - 0.030
+   * - reg_clk
+     - fast
+     - 91
+     - 1.416
+     - 1.428
+     - 1.435
+     - 0.019
+   * - tap_tck
+     - slow
+     - 64
+     - 1.188
+     - 1.223
+     - 1.307
+     - 0.119
+   * - tap_tck
+     - typ
+     - 64
+     - 0.755
+     - 0.770
+     - 0.824
+     - 0.069
+   * - tap_tck
+     - fast
+     - 64
+     - 0.505
+     - 0.515
+     - 0.547
+     - 0.042
 
 The clk tree is late by design. A delay chain at the root of the register
-tree keeps the sixteen SRAM clocks 1.0 to 1.2 ns ahead of the registers at
-the slow corner, so that the SRAMs' read data reach the registers in time.
-The registers on the key and verdict ports lie within 0.310 ns of
-their mean arrival (run B1, limit 0.5 ns).
+tree puts the sixteen SRAM clocks ahead of the registers, so that the
+SRAMs' read data reach the registers in time (0.842 to 1.230 ns at the
+slow corner in run B5, see Known limits).
+The registers on the key and verdict ports lie within 0.320 ns of
+their mean arrival (run B5, limit 0.5 ns).
 
 The chip's clock tree balances against the mean arrival at the port
 registers, not against the clock pin. The port budgets above count from
 that mean, and the Liberty views carry it in their clock-to-output and
-setup arcs (clock to ``verdict_valid`` 4.53 ns at slow and 1.95 ns at
-fast, run L2). A chip register that talks to the key or verdict link sees
-the block's pin as a sink with about 3.6 ns of insertion delay at slow,
-2.3 ns at typical and 1.6 ns at fast. The chip either delivers ``clk`` to the block that much
+setup arcs (clock to ``verdict_valid`` 4.03 ns at slow and 1.74 ns at
+fast, run B5). A chip register that talks to the key or verdict link sees
+the block's pin as a sink with about 3.1 ns of insertion delay at slow,
+2.0 ns at typical and 1.4 ns at fast. The chip either delivers ``clk`` to the block that much
 earlier than to its own registers, or leaves the difference in the link's
 budget.
 
@@ -362,14 +363,12 @@ Known limits
   entry aged. A key link that offers a key in every slot for longer than
   that stops the sweep, and an entry that no key probes can then look live
   again.
-- The SRAM clock lead of this database was closed on an extraction of
-  the flow that scaled the resistance as well and took the fast corner
-  too low. On the hand-off SPEF and on the sign-off command's extraction
-  of run B1's final database the lead is 1.126 to 1.204 ns at slow and
-  0.408 to 0.434 ns at fast,
-  outside the specification's 1.0 to 1.2 ns and at least 0.45 ns. The
-  SRAM read and write paths meet setup and hold at sign-off on that
-  extraction (run B1).
+- The SRAM clock lead of run B5's final database misses the
+  specification on the hand-off SPEF: 0.842 to 1.230 ns at slow against
+  1.0 to 1.2 ns, and 0.325 to 0.537 ns at fast against at least 0.45 ns.
+  Connection bank 2's two SRAMs have the shortest lead. The SRAM read and
+  write paths meet setup and hold at sign-off on the sign-off command's
+  extraction (run B5).
 - The IDCODE manufacturer field is a parameter of ``nunatak_fw`` and must
   be set before the block is hardened, as given under Test.
 

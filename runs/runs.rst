@@ -777,6 +777,15 @@ standard-cell area, recorded from P6 on.
      - 54 (global route)
      - 45 (router, ECO end)
      - 1,013,602
+   * - B5
+     - clean
+     - clean make signoff of 7c805c0 (core reset on the TAP's done synchronizer) from an empty build at fourteen threads, lead stage of 0357044 (no root chain fitted, closing ECO's result passed on); SIGNOFF FAIL on rtl alone (29 checks passed; verdict FIFO registers named after merged memory words); own scripts 8 of 9, SRAM clock lead missed (0.325 ns at fast)
+     - 0.152
+     - 0
+     - 0.036
+     - 28 (global route)
+     - 0 (router)
+     - 1,016,256
    * - D1
      - router-alone
      - detailed route of B4's antenna-stage database with the ECO's settings (twelve iterations, four threads), nothing changed
@@ -838,5 +847,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, L1, L2 and F9 in ``eco_lead.rst``, T1 to T4 in ``eco_shared_steps.rst``, B1 in ``eco_shared_steps.rst`` and ``clean_b1.rst``, B2 in ``clean_b2.rst``, B3 in ``clean_b3.rst``, B4 and D1 to D4 in ``clean_b4.rst``, P24 to P26 in ``meter_carry.rst``, C7 and C8 in ``clock_tree_channel_taps.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, L1, L2 and F9 in ``eco_lead.rst``, T1 to T4 in ``eco_shared_steps.rst``, B1 in ``eco_shared_steps.rst`` and ``clean_b1.rst``, B2 in ``clean_b2.rst``, B3 in ``clean_b3.rst``, B4 and D1 to D4 in ``clean_b4.rst``, B5 in ``clean_b5.rst``, P24 to P26 in ``meter_carry.rst``, C7 and C8 in ``clock_tree_channel_taps.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.
