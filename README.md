@@ -24,8 +24,8 @@ registers with their RTL names, and the rtl check then passes on a
 synthesized and floorplanned database; the next clean run lays that
 synthesis out.
 
-Run B5 is `make signoff` of commit 7c805c0 from an empty build folder at
-fourteen threads, with the lead stage of commit 0357044 (record in
+B5 built commit 7c805c0 from an empty build folder at fourteen threads,
+with the lead stage of commit 0357044 (record in
 `runs/clean_b5.rst`). Its closing ECO left no router marker and met setup
 (+0.152 ns on the flow's extraction, TNS 0). The lead stage found no root
 chain that fits its window and passed the closing ECO's result unchanged,
