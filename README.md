@@ -218,6 +218,13 @@ review finding or a failing test, named in the commit.
   ratio is 1 to 5.9). A `tap_trst_n` within about one clk cycle of the falling edge
   in Update-IR can cancel the request before the core takes it, and the
   previous result then stays visible.
+- The bench's core resets with TCK stopped or slow (the `bist_fault`
+  run) all follow a finished run, with `rst_n` low for 4 clk cycles about
+  20 cycles after TCK stops. A core reset during a March with TCK stopped
+  is not tested, and the slow TCK runs at 167 kHz only, with the reset in
+  its low half at three phases. The Run-Test/Idle and Pause-DR cases pass
+  on the RTL before 7c805c0 as well, so they guard those states without
+  showing the defect.
 - Mutant survivors 16 (`u_tap.u_acknowledge_sync.q` stuck at 1) and 100
   (`u_mbist.run_acknowledge` stuck at 1) shorten the TAP's run request to
   one TCK cycle. At the rated clocks (about 5.9 clk cycles a TCK cycle)
