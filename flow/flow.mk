@@ -53,7 +53,8 @@ $(eval $(call flow_stamp,antenna,flow/scripts/antenna.tcl flow/scripts/diode_pas
 $(eval $(call flow_stamp,eco,flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/diode_pass.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/antenna.hash))
 $(eval $(call flow_stamp,close,flow/scripts/eco_close.tcl flow/scripts/eco_round.tcl flow/scripts/diode_pass.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/eco.hash))
 $(eval $(call flow_stamp,lead,flow/scripts/eco_lead.tcl flow/scripts/eco_round.tcl flow/scripts/diode_pass.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl scripts/sram_clock_offset.tcl scripts/sram_clock_offset.py $(FLOW_COMMON),$(FLOW_STAMPS)/close.hash))
-$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/lead.hash))
+$(eval $(call flow_stamp,mend,flow/scripts/eco_mend.tcl flow/scripts/eco_round.tcl flow/scripts/diode_pass.tcl flow/scripts/eco_steps.tcl flow/scripts/eco_common.tcl flow/scripts/extract_spef.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/lead.hash))
+$(eval $(call flow_stamp,finish,flow/scripts/finish.tcl flow/scripts/stream_gds.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/mend.hash))
 $(eval $(call flow_stamp,views,flow/scripts/write_views.tcl $(FLOW_COMMON),$(FLOW_STAMPS)/finish.hash))
 
 # SYNTHESIS
@@ -116,8 +117,14 @@ $(FLOW_RESULTS)/5_5_close.odb: $(FLOW_STAMPS)/close.hash | $(FLOW_RESULTS)/5_4_e
 $(FLOW_RESULTS)/5_6_lead.odb: $(FLOW_STAMPS)/lead.hash | $(FLOW_RESULTS)/5_5_close.odb
 	$(call flow_stage,eco_lead,5_6_lead)
 
+# ROUTE MEND
+# The nets of router markers that the stages before leave get guides off
+# the SRAMs by rule and are routed again.
+$(FLOW_RESULTS)/5_7_mend.odb: $(FLOW_STAMPS)/mend.hash | $(FLOW_RESULTS)/5_6_lead.odb
+	$(call flow_stage,eco_mend,5_7_mend)
+
 # FILL, FINAL NETLIST AND GDS
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_6_lead.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_7_mend.odb
 	QT_QPA_PLATFORM=offscreen $(call flow_stage,finish,6_final)
 
 # HAND-OFF VIEWS
@@ -164,7 +171,7 @@ $(FLOW_WORK)/routed.png: $(FLOW_STAMPS)/finish.hash flow/scripts/save_image.tcl 
 	convert $@ -colors 32 +dither PNG8:$@
 
 # TARGETS
-.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-antenna flow-eco flow-close flow-lead flow-final flow-views flow-image flow-routed-image flow-timing flow-check-fails flow-force
+.PHONY: flow-synth flow-floorplan flow-scan flow-power-grid flow-global-place flow-place flow-cts flow-grt flow-grt-repair flow-route flow-antenna flow-eco flow-close flow-lead flow-mend flow-final flow-views flow-image flow-routed-image flow-timing flow-check-fails flow-force
 flow-synth: $(FLOW_RESULTS)/1_2_yosys.v
 flow-floorplan: $(FLOW_RESULTS)/2_1_floorplan.odb
 flow-scan: $(FLOW_RESULTS)/2_2_scan.odb
@@ -179,6 +186,7 @@ flow-antenna: $(FLOW_RESULTS)/5_3_antenna.odb
 flow-eco: $(FLOW_RESULTS)/5_4_eco.odb
 flow-close: $(FLOW_RESULTS)/5_5_close.odb
 flow-lead: $(FLOW_RESULTS)/5_6_lead.odb
+flow-mend: $(FLOW_RESULTS)/5_7_mend.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-views: $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_FILES))
 flow-image: $(FLOW_WORK)/placed.png

@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/scripts/stage.tcl
 set ::clock_tree_built 1
-open_stage 5_6_lead.odb
+open_stage 5_7_mend.odb
 set_propagated_clock [all_clocks]
 
 # FILL

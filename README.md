@@ -38,10 +38,10 @@ runs B1 to B4, of older RTL, are recorded in `runs/`.
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
-clock lead set on the extraction, fill, GDS and the hand-off views. Every
-stage runs with fourteen threads (`FLOW_CORES` in `flow/flow.mk`, which the
-command line cannot override), since a run repeats exactly only at a fixed
-thread count.
+clock lead set on the extraction, the route mend, fill, GDS and the
+hand-off views. Every stage runs with fourteen threads (`FLOW_CORES` in
+`flow/flow.mk`, which the command line cannot override), since a run
+repeats exactly only at a fixed thread count.
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ which must fail. Other targets:
 | `make bench` | every testbench run in Verilator, without sign-off |
 | `make model` | the two Murphi models of the connection table (needs rumur; outside CI) |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `place` | flow stages, each saving a database under `build/flow`; `place` ends with the stitched chains |
-| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-lead`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), the SRAM clock lead (delay chains at the register roots and a trim chain for each SRAM's clock, chosen on the extraction, then sizing and hold repair; kept only if the lead is met and setup, slew, routing and antennas are clean, and passing the closing ECO's result on when no root chain fits), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
+| `make flow-cts`, `flow-grt`, `flow-grt-repair`, `flow-route`, `flow-antenna`, `flow-eco`, `flow-close`, `flow-lead`, `flow-mend`, `flow-final` | clock tree, global route, timing repair on the global routes, detailed route, antenna diodes, the ECO on the routed database (setup repair by sizing on the extraction, buffers after gates that have no larger size, ties and diodes beside their pins, electrical repair, reroute of the changed nets, kept only if it does not leave timing or slew worse), the closing ECO (one more round on the ECO's result: sizing, buffers beside SRAM inputs, far clock pins onto near leaf buffers, hold, and the nets of the router's markers routed anew with the router's full iteration schedule, kept on the same terms), the SRAM clock lead (delay chains at the register roots and a trim chain for each SRAM's clock, chosen on the extraction, then sizing and hold repair; kept only if the lead is met and setup, slew, routing and antennas are clean, and passing the closing ECO's result on when no root chain fits), the route mend (the nets of router markers still left get each Metal5 guide over an SRAM moved to Metal3 in the channel beside the SRAM's nearer edge and are routed again with the full schedule, kept only if the markers fall, no net is over the antenna ratio and setup, slew and capacitance are no worse; an input without markers passes unchanged), fill with the final netlist and GDS; `make` alone runs to `flow-final`; `make flow-routed-image` draws the final layout |
 | `make chain-report` | `runs/chain_report.txt` from the final database: each chain's length and shift order, and each lockup latch with its position and neighbours |
 | `make test-final` | the exit simulations on the final netlist: scan shift through every chain, and March C- BIST over the TAP on good SRAMs and with one planted fault (`scripts/bist_netlist.sh`) |
 | `scripts/scan_shift.sh`, `scripts/xcheck.sh` | scan shift simulation through every chain; four-state check of RTL or a netlist |
