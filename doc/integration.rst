@@ -137,7 +137,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at the registers, from the clock pin, on
-the final database of the clean run B5 with the SPEF views of each
+the final database of the clean run B6 with the SPEF views of each
 corner, as ``scripts/clock_report.py`` measures it.
 Each arrival is the mean of its early and late values.
 
@@ -155,80 +155,80 @@ Each arrival is the mean of its early and late values.
    * - clk
      - slow
      - 7,386
-     - 2.717
-     - 3.051
-     - 3.354
-     - 0.637
+     - 2.914
+     - 3.207
+     - 3.501
+     - 0.587
    * - clk
      - typ
      - 7,386
-     - 1.765
-     - 1.961
-     - 2.155
-     - 0.391
+     - 1.873
+     - 2.049
+     - 2.230
+     - 0.357
    * - clk
      - fast
      - 7,386
-     - 1.228
-     - 1.354
-     - 1.490
-     - 0.262
+     - 1.301
+     - 1.412
+     - 1.530
+     - 0.229
    * - reg_clk
      - slow
      - 91
-     - 3.365
-     - 3.389
-     - 3.409
-     - 0.044
+     - 3.322
+     - 3.344
+     - 3.380
+     - 0.058
    * - reg_clk
      - typ
      - 91
-     - 2.106
-     - 2.127
-     - 2.136
-     - 0.030
+     - 2.081
+     - 2.096
+     - 2.114
+     - 0.033
    * - reg_clk
      - fast
      - 91
-     - 1.416
+     - 1.395
+     - 1.407
      - 1.428
-     - 1.435
-     - 0.019
+     - 0.033
    * - tap_tck
      - slow
      - 64
-     - 1.188
-     - 1.223
-     - 1.307
-     - 0.119
+     - 1.110
+     - 1.149
+     - 1.244
+     - 0.134
    * - tap_tck
      - typ
      - 64
-     - 0.755
-     - 0.770
-     - 0.824
-     - 0.069
+     - 0.706
+     - 0.727
+     - 0.789
+     - 0.083
    * - tap_tck
      - fast
      - 64
-     - 0.505
-     - 0.515
-     - 0.547
-     - 0.042
+     - 0.474
+     - 0.489
+     - 0.525
+     - 0.051
 
 The clk tree is late by design. A delay chain at the root of the register
 tree puts the sixteen SRAM clocks ahead of the registers, so that the
-SRAMs' read data reach the registers in time (0.842 to 1.230 ns at the
-slow corner in run B5, see Known limits).
-The registers on the key and verdict ports lie within 0.320 ns of
-their mean arrival (run B5, limit 0.5 ns).
+SRAMs' read data reach the registers in time (0.983 to 1.314 ns at the
+slow corner in run B6, see Known limits).
+The registers on the key and verdict ports lie within 0.264 ns of
+their mean arrival (run B6, limit 0.5 ns).
 
 The chip's clock tree balances against the mean arrival at the port
 registers, not against the clock pin. The port budgets above count from
 that mean, and the Liberty views carry it in their clock-to-output and
-setup arcs (clock to ``verdict_valid`` 4.03 ns at slow and 1.74 ns at
-fast, run B5). A chip register that talks to the key or verdict link sees
-the block's pin as a sink with about 3.1 ns of insertion delay at slow,
+setup arcs (clock to ``verdict_valid`` 3.99 ns at slow and 1.76 ns at
+fast, run B6). A chip register that talks to the key or verdict link sees
+the block's pin as a sink with about 3.2 ns of insertion delay at slow,
 2.0 ns at typical and 1.4 ns at fast. The chip either delivers ``clk`` to the block that much
 earlier than to its own registers, or leaves the difference in the link's
 budget.
@@ -324,17 +324,17 @@ the traffic run.
      - Drop on ``VDD``
      - Drop on ``VSS``
    * - March C- (BIST run)
-     - 131.5
+     - 134.1
      - 0.47%
      - 0.49%
    * - Sustained stream (traffic run)
-     - 90.0
-     - 0.36%
-     - 0.36%
+     - 92.6
+     - 0.37%
+     - 0.38%
 
 BIST is the greater. At 1.25 times its power the block drops 0.59% on
-``VDD`` and 0.61% on ``VSS``, which leaves 1.39% of the 2% to the chip's
-TopMetal2 grid and pads. These figures are from run B5's final database
+``VDD`` and 0.62% on ``VSS``, which leaves 1.38% of the 2% to the chip's
+TopMetal2 grid and pads. These figures are from run B6's final database
 at the slow corner (``signoff run --only power,ir`` with each window).
 
 Test
@@ -363,12 +363,12 @@ Known limits
   entry aged. A key link that offers a key in every slot for longer than
   that stops the sweep, and an entry that no key probes can then look live
   again.
-- The SRAM clock lead of run B5's final database misses the
-  specification on the hand-off SPEF: 0.842 to 1.230 ns at slow against
-  1.0 to 1.2 ns, and 0.325 to 0.537 ns at fast against at least 0.45 ns.
-  Connection bank 2's two SRAMs have the shortest lead. The SRAM read and
-  write paths meet setup and hold at sign-off on the sign-off command's
-  extraction (run B5).
+- The SRAM clock lead of run B6's final database misses the
+  specification on the hand-off SPEF: 0.983 to 1.314 ns at slow against
+  1.0 to 1.2 ns, and 0.427 to 0.618 ns at fast against at least 0.45 ns.
+  Connection banks 0 and 2, in the west column, have the shortest lead,
+  and the rule banks the longest. The SRAM read and write paths meet setup
+  and hold at sign-off on the sign-off command's extraction (run B6).
 - The IDCODE manufacturer field is a parameter of ``nunatak_fw`` and must
   be set before the block is hardened, as given under Test.
 

@@ -741,10 +741,10 @@ north-south run on TopMetal1 (sheet resistance 0.021 ohm/sq) and about
 out the logic's current. The IR stage on the routed grid decides, and the
 strap density goes up before anything else if it fails.
 
-On run B5's final database, March C- takes 131.5 mW (98.4 mW of it in the
-macros) and the sustained stream 90.0 mW. At the BIST power the drop is
-0.47% on ``VDD`` and 0.49% on ``VSS``, 0.61% at 1.25 times, which leaves
-1.39% of the 2% to the chip.
+On run B6's final database, March C- takes 134.1 mW (98.4 mW of it in the
+macros) and the sustained stream 92.6 mW. At the BIST power the drop is
+0.47% on ``VDD`` and 0.49% on ``VSS``, 0.62% at 1.25 times, which leaves
+1.38% of the 2% to the chip.
 
 Protocol models
 ---------------

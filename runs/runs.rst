@@ -786,6 +786,15 @@ standard-cell area, recorded from P6 on.
      - 28 (global route)
      - 0 (router)
      - 1,016,256
+   * - B6
+     - clean
+     - clean make signoff of 3b3a0e6 (verdict FIFO entries mapped to registers with their RTL names) from an empty build at fourteen threads, ECO stage resumed after a session stop, two ECO rounds kept, one marker after the closing ECO, no root chain fitted; route mend of faf9251 (one net's guides moved off an SRAM); SIGNOFF PASS (30 checks passed); own scripts 8 of 9, SRAM clock lead missed (0.427 ns at fast)
+     - 0.120
+     - 0
+     - 0.033
+     - 20 (global route)
+     - 0 (router)
+     - 1,025,443
    * - D1
      - router-alone
      - detailed route of B4's antenna-stage database with the ECO's settings (twelve iterations, four threads), nothing changed
@@ -822,6 +831,42 @@ standard-cell area, recorded from P6 on.
      - 
      - 122 (router)
      - 
+   * - M1
+     - reguide-blocked
+     - B6's closing database: net34519 reconnected, its wire taken off, Metal5 blocked over the SRAMs typed as core cells, incremental global route (two threads); the net's old guides came back
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - M2
+     - reguide-adjusted
+     - as M1 with region adjustments of 1.0 on Metal4 and Metal5 over the SRAMs in place of the blockage; the old guides came back
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - M3
+     - reguide-blocks
+     - as M1 with Metal4 and Metal5 blocked and the SRAMs left blocks; the old guides came back
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - M4
+     - reguide-rule
+     - B6's lead database: net34519's Metal5 guide over the SRAM moved to Metal3 in the channel by rule, detailed route with 64 iterations (fourteen threads)
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
    * - C7
      - tree-as-b3
      - clock tree stage of fe3f75c without its timing repair on B3's stitched database, then global route alone (one thread); functional timing on the global routes
@@ -847,5 +892,5 @@ Records: S1 in ``scan_replace.rst``, G1 in ``power_grid_metal5.rst``, P1 in
 ``placement_current.rst``, P13 and P14 in ``placement_rtl_paths.rst``, C1 to C4 in
 ``clock_tree_first.rst``, R1 in ``global_route_first.rst``, P15 to P19 and C5 in
 ``floorplan_split_columns.rst``, C6 in ``clock_tree_split.rst``, R2 in
-``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, L1, L2 and F9 in ``eco_lead.rst``, T1 to T4 in ``eco_shared_steps.rst``, B1 in ``eco_shared_steps.rst`` and ``clean_b1.rst``, B2 in ``clean_b2.rst``, B3 in ``clean_b3.rst``, B4 and D1 to D4 in ``clean_b4.rst``, B5 in ``clean_b5.rst``, P24 to P26 in ``meter_carry.rst``, C7 and C8 in ``clock_tree_channel_taps.rst``, I1 in the run table only. C4 and R1 ran
+``global_route_split.rst``, R3 to R7 in ``detail_route_first.rst``, P20 to R10 and the full sign-off F1 in ``west_pins_metal5.rst``, R11, E0, E1 and E2 in ``eco_first.rst`` (E2's figure judged again in ``eco_estimates.rst``), E3, A0, A1 and F2 in ``eco_estimates.rst``, G2, P22 and R12 in ``power_grid_rail_aligned.rst``, P23, K1, R13, E4, A2, F3, E5, E6 and A3 in ``scan_run_inside_chain.rst``, A4, E7, E8, E9 and F4 in ``eco_rounds.rst``, E10, F5, E11 and F6 in ``eco_extraction.rst``, E12, E13, F7 and F8 in ``eco_close.rst``, L1, L2 and F9 in ``eco_lead.rst``, T1 to T4 in ``eco_shared_steps.rst``, B1 in ``eco_shared_steps.rst`` and ``clean_b1.rst``, B2 in ``clean_b2.rst``, B3 in ``clean_b3.rst``, B4 and D1 to D4 in ``clean_b4.rst``, B5 in ``clean_b5.rst``, B6 and M1 to M4 in ``clean_b6.rst``, P24 to P26 in ``meter_carry.rst``, C7 and C8 in ``clock_tree_channel_taps.rst``, I1 in the run table only. C4 and R1 ran
 on P12's RTL.

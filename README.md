@@ -9,32 +9,24 @@ It accepts one key every two cycles of its 117.5 MHz core clock (58.75 M
 keys/s). It is built flat in IHP SG13G2 as one level, `nunatak_fw`, with
 sixteen 512x64 SRAMs, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout after fill, clean run B5](runs/routed.png)
+![Final layout after fill, clean run B6](runs/routed.png)
 
-The block is not signed off. The sign-off of record is a clean `make
-signoff`: it rebuilds every stage from an empty build folder, runs the
-`signoff` command on that database and then the project's own scripts.
-Run B5 is that run for the current RTL. The command ended in SIGNOFF FAIL
-on one check, rtl: 48 of 7,609 registers of the verdict FIFO
-(`u_verdict_out.entry`) were not matched to the RTL, because synthesis had
-joined the FIFO's eight entries into two words of four and named the
-registers after those words. The netlist check against synthesis (equiv),
-gatesim and the bench passed. Commit 5b1c50c maps the FIFO's entries to
-registers with their RTL names, and the rtl check then passes on a
-synthesized and floorplanned database; the next clean run lays that
-synthesis out.
+The block is signed off by the `signoff` command: clean run B6 ended in
+SIGNOFF PASS, with 30 checks passed and lock, frozen, levels and record not
+applicable. The sign-off of record is such a run: `make signoff` rebuilds
+every stage from an empty build folder, runs the `signoff` command on that
+database and then the project's own scripts. Of the own scripts eight of
+nine pass; the SRAM clock lead misses the specification (see Open items),
+while the SRAM read and write paths meet setup and hold at sign-off.
 
-B5 built commit 7c805c0 from an empty build folder at fourteen threads,
-with the lead stage of commit 0357044 (record in
-`runs/clean_b5.rst`). Its closing ECO left no router marker and met setup
-(+0.152 ns on the flow's extraction, TNS 0). The lead stage found no root
-chain that fits its window and passed the closing ECO's result unchanged,
-so the SRAM clock lead stays as the clock tree and the ECOs left it (see
-Open items). Commit 0357044 rebuilds B5's database; the flow after it
-differs in synthesis (5b1c50c) and in how the ECO stages date a result
-they pass on unchanged. Clean run B6 of the current flow had started and
-not reached its detailed route when this was written. The earlier clean
-runs B1 to B4, of older RTL, are recorded in `runs/`.
+B6 built commit 3b3a0e6 from an empty build folder at fourteen threads.
+Its closing ECO left one router marker, a Metal5 short to a supply strap
+just inside an SRAM's edge, which the lead stage passed on; the clone then
+took the route mend stage of commit faf9251, which moved that net's guides
+into the channel, and the router left no marker (record in
+`runs/clean_b6.rst`). The sign-off ran at commit 979216c, which adds B6's
+views; from faf9251 on, the flow rebuilds B6's database. The earlier clean
+runs B1 to B5 are recorded in `runs/`.
 
 The make flow runs from synthesis to detailed routing, antenna diodes,
 an ECO on the routed database, a closing ECO on its result, the SRAM
@@ -45,36 +37,38 @@ repeats exactly only at a fixed thread count.
 
 ## Targets and results
 
-All figures are from run B5.
+All figures are from run B6.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | Throughput at least 500 keys per 1,000 cycles | 500 | `signoff`, check bench |
 | Key to verdict at most 8 cycles | 6 | `signoff`, check bench |
-| About 31,000 cells, `METERS` 16 to 48 | 31,633 logic cells at `METERS` = 42 without ABC buffers (626,687 um2), 32,340 with tie cells | floorplan stage |
+| About 31,000 cells, `METERS` 16 to 48 | 31,670 logic cells at `METERS` = 42 without ABC buffers (626,026 um2), 32,377 with tie cells | floorplan stage |
 | Sixteen 512x64 SRAMs | 16 macros, 2,401,638 um2 | `scripts/clock_report.py` |
-| Die area at most 5,517,000 um2, 3:2 | 2876.64 x 1917.72 um, 5,516,590 um2 (1.500); utilization 63.2% with the macros on the final database | `signoff`, check goals; `scripts/clock_report.py` |
-| Core clock 117.5 MHz, every mode, slow and fast corners | setup +0.152 ns at slow in func, capture and bist (worst the init sweep's write enable `g_conn[1].u_bank.init_write` to a read enable of connection bank 3's SRAM), shift +3.243 ns; hold +0.104 ns at slow, +0.036 ns at fast | `signoff`, check slack |
-| Slew and capacitance within the limits, with headroom | no pin over; worst slew 0.505 of 0.595 ns (85%, an SRAM data input), worst capacitance 271.3 of 300 fF (90%) at slow | `signoff`, check electrical |
-| Hold buffers under 10% of cell area | 1.23% (763 cells, 12,459 um2 of 1,016,256 um2) | `scripts/hold_buffers.py` |
-| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | **missed** on the view SPEFs: 0.842 to 1.230 ns at slow and 0.325 to 0.537 ns at fast; 8 of the 16 SRAMs inside both bounds, connection bank 2's pair the shortest | `scripts/sram_clock_offset.py` on the view SPEFs |
-| Insertion delay and skew per clock (reported) | mean and skew at the registers, slow: clk 3.051 ns, 0.637 ns (7,386 pins); reg_clk 3.389 ns, 0.044 ns; tap_tck 1.223 ns, 0.119 ns; fast: clk 1.354 ns, 0.262 ns; typical in the integration notes | `scripts/clock_report.py` with the view SPEFs |
-| Static IR drop within 2% at 1.25 times the greater power | 0.49% on `VSS` and 0.47% on `VDD` (limit 1.6%) at 131.5 mW over March C-, the greater power (sustained stream: 90.0 mW, 0.36%); 0.61% at 1.25 times, leaving 1.39% to the chip | `signoff`, checks power and ir, each window |
+| Die area at most 5,517,000 um2, 3:2 | 2876.64 x 1917.72 um, 5,516,590 um2 (1.500); utilization 63.4% with the macros on the final database | `signoff`, check goals; `scripts/clock_report.py` |
+| Core clock 117.5 MHz, every mode, slow and fast corners | setup +0.120 ns at slow in func, capture and bist (worst the merge result's meter select `u_rule_merge.meter_select[13]` to a meter bucket's level `u_meter.g_bucket[8].level_q[10]`), shift +4.800 ns; hold +0.155 ns at slow, +0.033 ns at fast | `signoff`, check slack |
+| Slew and capacitance within the limits, with headroom | no pin over; worst slew 0.493 of 0.595 ns (83%, an SRAM data input), worst capacitance 270.8 of 300 fF (90%) at slow | `signoff`, check electrical |
+| Hold buffers under 10% of cell area | 0.60% (378 cells, 6,173 um2 of 1,025,443 um2) | `scripts/hold_buffers.py` |
+| SRAM clocks 1.0 to 1.2 ns ahead (slow), at least 0.45 ns (fast) | **missed** on the view SPEFs: 0.983 to 1.314 ns at slow and 0.427 to 0.618 ns at fast; 4 of the 16 SRAMs inside both bounds, connection banks 0 and 2 the shortest | `scripts/sram_clock_offset.py` on the view SPEFs |
+| Insertion delay and skew per clock (reported) | mean and skew at the registers, slow: clk 3.207 ns, 0.587 ns (7,386 pins); reg_clk 3.344 ns, 0.058 ns; tap_tck 1.149 ns, 0.134 ns; fast: clk 1.412 ns, 0.229 ns; typical in the integration notes | `scripts/clock_report.py` with the view SPEFs |
+| Static IR drop within 2% at 1.25 times the greater power | 0.49% on `VSS` and 0.47% on `VDD` (limit 1.6%) at 134.1 mW over March C-, the greater power (sustained stream: 92.6 mW, 0.38%); 0.62% at 1.25 times, leaving 1.38% to the chip | `signoff`, checks power and ir, each window |
 | Eight chains within 2%, lockup latches | 934 to 935 flops (0.11%), two lockup latches at the ends of the reg_clk run inside chain 6 | `runs/chain_report.txt` |
 | Scan shift through every chain | 8 passed, 0 failed on the final netlist | `scripts/scan_shift.sh` |
 | No control output unknown after reset (four-state) | 0 unknown in 12,900 samples on the final netlist | `scripts/xcheck.sh --netlist` |
 | BIST March C- on all sixteen SRAMs, status over the TAP | over the TAP on the final netlist all sixteen pass with good SRAMs, and with one fault planted in macro 11 exactly that macro fails (893 TCK and 5,247 clk cycles); every bench run passes on the synthesized and final netlists (gatesim, 22 of 22) | `scripts/bist_netlist.sh`; `signoff`, check gatesim |
 | Hand-off views read back | 7 of 7 items pass, and 4 planted faults fail | `scripts/check_views.sh` |
 
-Of the command's checks in run B5, 29 passed (rebuilt, design, size,
-bench, structure, placement, antenna, equiv, crossings, grid, macros,
+Of the command's checks in run B6, 30 passed (rebuilt, design, size,
+bench, structure, placement, antenna, equiv, rtl, crossings, grid, macros,
 coverage, parasitics, electrical, slack, corners, exceptions, clocks,
 constrained, sdc, power, routing, gatesim, mutants, ir, lvs, drc, goals
-and faults) and rtl failed. Lock was not applicable because B5 ran in a
-clone outside the folder of the locked limits, and `signoff lock` in the
-main checkout passes; frozen and levels do not apply, and record wrote
-the run's figures to `runs/signoff.csv` (`--record`). Of the own scripts
-all passed but the SRAM clock lead.
+and faults). Lock was not applicable because B6 ran in a clone outside the
+folder of the locked limits, and `signoff lock` in the main checkout
+passes; frozen and levels do not apply, and record wrote the run's
+figures to `runs/signoff.csv` (`--record`). The rtl check passed with 9
+of its 27,431 compare points (`u_mask_hash.bucket`) resting on 20,000
+random cycles rather than a full proof, as its note says. Of the own
+scripts all passed but the SRAM clock lead.
 
 ## Building and testing
 
@@ -140,30 +134,33 @@ full FIFO. Commit 7c805c0 has a core reset clear the TAP's done
 synchronizer, so that `MBIST_STATUS` reads 0 from the reset until the next
 done whatever TCK does. Each has a bench test that fails on the earlier
 RTL. That RTL is laid out anew from synthesis by a clean `make signoff`
-(run B5), not by an ECO on B1's database, so no ECO script or patch
+(run B6), not by an ECO on B1's database, so no ECO script or patch
 stands beside the flow. Later RTL changes need a reason from a report, a
 review finding or a failing test, named in the commit.
 
 ## Open items
 
-- The SRAM clock lead (DR-8) is missed. On run B5's view SPEFs it is
-  0.842 to 1.230 ns at slow and 0.325 to 0.537 ns at fast
+- The SRAM clock lead (DR-8) is missed. On run B6's view SPEFs it is
+  0.983 to 1.314 ns at slow and 0.427 to 0.618 ns at fast
   (`scripts/sram_clock_offset.py`, which `make signoff` runs and which
-  fails there), and 8 of the 16 SRAMs lie inside both bounds. Connection
-  bank 2's pair has the shortest lead, because its clock reaches the
-  macros at 2.158 ns at slow against 1.905 to 2.012 ns for the others;
-  rule banks 1 and 3, whose SRAM clocks come earliest, lead by 1.214 to
-  1.229 ns. The lead stage weighs root chains on placement estimates of
-  the new nets, and none fitted its window of 1.05 to 1.18 ns at slow with
-  0.47 ns at fast (the smallest chain took the shortest lead from 1.053
-  to 1.258 ns at slow), so it passed the closing ECO's result unchanged.
-  A trim chain can shorten an SRAM's lead but not lengthen it, so
-  connection bank 2's clock branch has to be made shorter in the clock
-  tree stage. The SRAM read and write paths meet setup and hold at
-  sign-off on the sign-off command's extraction (run B5).
+  fails there), and 4 of the 16 SRAMs (connection banks 1 and 3) lie
+  inside both bounds. The west column's connection banks 0 and 2 have the
+  shortest lead, 0.983 to 0.999 ns at slow and 0.427 to 0.431 ns at fast,
+  because their SRAM clocks arrive at 2.231 to 2.247 ns at slow against
+  2.071 to 2.075 ns for connection banks 1 and 3. The rule banks' SRAM
+  clocks come at 1.973 to 2.032 ns and their launching registers at 3.261
+  to 3.287 ns, so they lead by 1.230 to 1.314 ns. The lead stage weighs
+  root chains on placement estimates of the new nets, and none fitted its
+  window of 1.05 to 1.18 ns at slow with 0.47 ns at fast (the smallest
+  chain took the shortest lead from 0.983 to 1.248 ns at slow), so it
+  passed the closing ECO's result unchanged, as in B5. A trim chain can
+  shorten an SRAM's lead but not lengthen it, so the west column's
+  connection-bank clock branches have to be made shorter in the clock tree
+  stage. The SRAM read and write paths meet setup and hold at sign-off on
+  the sign-off command's extraction (run B6).
 - The closing ECO's launching-register step (Q slew from 0.3 to 0.45 ns
-  on paths under 0.1 ns) sized no register in T3, on L2's database, in B1
-  or in B5, since the weak-driver step takes registers over 0.45 ns.
+  on paths under 0.1 ns) sized no register in T3, on L2's database, in B1,
+  B5 or B6, since the weak-driver step takes registers over 0.45 ns.
   Whether it still earns its place is open.
 - The ECO's setup repair sizes on the extraction, which the resizer keeps
   for a net whose cells only change size; nets whose pins change take the
@@ -178,8 +175,17 @@ review finding or a failing test, named in the commit.
   early stages those wires. Likewise the diode repair puts a diode for an
   SRAM pin at the macro's corner, and the ECO moves it.
 - Every stage before the closing ECO stops the router after twelve
-  iterations. Only the closing ECO and the lead stage run its full
-  schedule of 64, on the nets of their input's markers.
+  iterations. Only the closing ECO, the lead stage and the route mend run
+  its full schedule of 64, on the nets of their input's markers.
+- The closing ECO and the lead stage give the nets of their input's
+  markers fresh global routes with Metal5 blocked over the SRAMs. In
+  probes M1 to M3 on B6's closing database (`runs/clean_b6.rst`) the
+  incremental global route gave the one marked net exactly its old guides,
+  Metal5 over an SRAM included, under a blockage, under region adjustments
+  and with the SRAMs left blocks, so those stages' blockage did not act on
+  that net; the route mend, which rewrites such a guide by rule, stands in
+  for it. The mend's rule moves only Metal5 guides that lie inside an
+  SRAM's box, and it has met one net (B6).
 - The channel mouths of the west column are the most crowded part of the
   block. An 83 um channel holds about 363 horizontal tracks on Metal3 and
   Metal5 once its supply straps are counted, and on B4's ECO database
@@ -187,12 +193,13 @@ review finding or a failing test, named in the commit.
   edges of its SRAMs (`runs/clean_b4.rst`; review finding R3-1). Over an
   SRAM a net can change rows only on Metal4, which the macro fills, so a
   net on a Metal5 row beyond the first strap inside the macro's edge
-  meets the strap on its way back to the channel. B5's detailed route
-  left 156 markers, 54 of them in and over that channel, and its closing
-  ECO routed the last 17 markers' nets to none. Narrower register read
+  meets the strap on its way back to the channel. B6's detailed route
+  left 125 markers, 39 of them in and over that channel; its closing ECO
+  left one, a net trapped on Metal5 over an SRAM's edge, which the route
+  mend took off. Narrower register read
   and write paths to the banks would leave margin.
 - The SRAM inputs over 0.50 ns at slow get a buffer beside their pins in
-  the closing ECO (one in B5), and the long wire then ends at that
+  the closing ECO (one in B5 and in B6), and the long wire then ends at that
   buffer's input; the long wires themselves stay.
 - The routing-layer settings of the global route, its repair, the
   detailed route and the antenna stage are still written out in each
@@ -200,8 +207,9 @@ review finding or a failing test, named in the commit.
 - S6 (merge result through the meter's select, add and burst check) had
   no margin at placement in B2, where ABC's area script had mapped the
   burst check's carry as a ripple. The flow maps with ABC's speed script
-  (`ABC_AREA = 0`, runs P24 to P26), and B5's worst setup path at
-  sign-off is not on S6. The kept prefix trees and then the reserve stage
+  (`ABC_AREA = 0`, runs P24 to P26). B6's worst setup path at sign-off
+  is on S6 (`u_rule_merge.meter_select[13]` to
+  `u_meter.g_bucket[8].level_q[10]`, +0.120 ns at slow). The kept prefix trees and then the reserve stage
   on the merge and meter side are the fallbacks.
 - The sweep gets no slot while a key is offered in every slot. An entry
   that no key probes for a whole time-stamp wrap then reads as live again.
